@@ -1,0 +1,184 @@
+========================
+Dieppe-ICE design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it, and each row below is a fault that
+such a case showed, with its fix and the test or run that covers it. Rows 1 to 12 come from the first review and rows
+13 to 18 from the second. A row is closed only once its test or run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 7 27 24 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - At a bound of 1.0 the plan had E = 256 and W = 512. The samples 0.9990234375 and 1.0009765625 both convert
+       to 256, a prediction of 0 gives a tie, and one of them decodes 1.00098 away. A bound that is not a whole
+       number of steps also made W fractional.
+     - high
+     - Quantize to E = floor(B / 2^s - 1/2) with the odd width W = 2E + 1, so that no residual ties and conversion
+       plus quantization stay within the bound.
+     - ``engine_tb +test=bound_edges`` (the tie pair, samples on bin edges), and the bound check of every decoded
+       sample in every bench run
+     - open until ``engine_tb +test=bound_edges`` passes
+   * - 2
+     - At k = 0 the code 16 is sixteen ones and a zero, the same bits as an escape whose value starts with 0. A block
+       of 31 zeros and one q = 20 escaped with x after p + 20W was written back would let later predictions drift
+       past the bound.
+     - high
+     - Unary parts 0 to 15 only. The escape is 16 ones, a kind bit, then the 32-bit code or the outlier value.
+       Outliers are decided at reconstruction, independent of k.
+     - ``engine_tb +test=escapes`` (both cases and a tile of escapes), and the bench decoder on every run
+     - open until ``engine_tb +test=escapes`` passes
+   * - 3
+     - A core reset alone returned the core to its reset bound while BOUND still read 1e-3. A BOUND write during a
+       core reset was never acknowledged. A tile dealt during the divide got the new W with the old reciprocal. A
+       write at beat 100 changed the step within a tile.
+     - high
+     - The register copy of the bound is the only architectural one. The core's shadow set is reloaded after every
+       write, after a core reset and after a CSR reset. Writes during a core reset are acknowledged at once.
+       ``in_ready`` stays low until a valid set exists. A tile takes its set at its first beat and keeps it.
+     - ``cluster_tb`` runs ``+test=core_reset``, ``+test=csr_reset`` and ``+test=both_resets`` (minimum length,
+       mid-traffic, every cycle of a crossing, random start state, an access in the first cycle after the reset),
+       and ``+test=bound_write`` (a write at every beat position and during a core reset)
+     - open until these four runs pass
+   * - 4
+     - A core reset at beat 100, with the source carrying on, made the cluster take beat 100 as beat 0 and split
+       every later tile. ``in_ready`` from a synchronously reset register also took one beat at the first reset edge.
+     - medium
+     - ``in_first`` marks each tile's first beat. After a reset the dealer discards beats until ``in_first``, and
+       broken framing sets a sticky status bit. ``in_ready`` is gated by the synchronized reset.
+     - ``cluster_tb +test=core_reset`` (reset at several beat positions), ``cluster_tb +test=framing``
+     - open until both runs pass
+   * - 5
+     - Two engines compressing at once cannot both send whole length-headed tile records. The length is known only
+       at a tile's end, the 16 banks hold exactly the two tile buffers and the top has no SRAM.
+     - high
+     - None within the stated memories. Records are length-headed and carry the tile number and record index, and a
+       tile longer than one record continues in further records. The specification and the README list the
+       requirement as not met.
+     - the reassembly of tiles from interleaved records in ``cluster_tb +test=workload``, and the README's open
+       items
+     - open deviation. Reassembly open until ``cluster_tb +test=workload`` passes.
+   * - 6
+     - At 8 bits a sample a tile is about 263 payload words and 9 headers. With a 5-cycle grant round trip per record
+       this takes 317 link cycles against 293 for 7 samples a cycle, which gives 6.46. The plan's limit of 9 bits a
+       sample left out overheads.
+     - medium
+     - The next grant is issued before the current record ends, so records leave back to back. The limit is
+       restated with headers, k fields, anchors and padding as 8.5 bits a sample.
+     - ``cluster_tb +test=workload`` (samples per cycle at a stated ratio below the limit), ``cluster_tb
+       +test=low_ratio`` (output-limited rate)
+     - open until both runs pass
+   * - 7
+     - The SRAMs alone draw 1.6 W/mm2 over an engine and 2.8 W/mm2 over the macro bands. With one source point a
+       bump at 50 um the top's drop was estimated at 2.7%, above its planned 2.25% share before any logic power.
+     - high
+     - Split 0.5% engine and 2.5% top. Each bump is modeled as its pad footprint on the M9 straps, M8 and M9 are
+       widened over the macro bands, and the drop is read over the bands.
+     - ``signoff run`` ir at both levels with the stated sources, and the split checked again after the first run
+       with logic power
+     - open until ir passes at both levels
+   * - 8
+     - Word 0 of a beat waited three cycles in a packer, so the engine-to-east-port path took 7 cycles with no
+       margin, 8 if counted like the west path, and about 13 from the record request.
+     - medium
+     - Words go straight into their lane of the output register (3 edges from the engine's result register), and the
+       grant crosses the spine in one hop (7 edges from the request register). The specification names every edge.
+     - ``cluster_tb +test=latency`` (all three paths for every engine, equal and at most 7)
+     - open until ``cluster_tb +test=latency`` passes
+   * - 9
+     - West of the last station the fill broadcast (about 350 wires) and six result links (408 to 480 wires) needed
+       35 to 38 um of a 40 um spine that also holds the stations, repeaters and clock trunk.
+     - medium
+     - Each station multiplexes its two engines onto one column link, which leaves 564 wires at the busiest cut,
+       and the spine is 44 um.
+     - global routing of the cluster, with no overflow in the spine on the congestion map
+     - open until the cluster's global routing shows no spine overflow
+   * - 10
+     - The 32 engine chains fill 16 top-level chains two by two, and the ``csr_clk`` flip-flops cannot join a
+       ``clk`` chain.
+     - medium
+     - A 17th top-level chain on ``csr_clk``.
+     - the scan shift simulation of the cluster netlist through all 17 chains
+     - open until the scan shift simulation passes
+   * - 11
+     - The plan listed the nine passes with 64 points in place of 32.
+     - low
+     - Corrected to 4, 8, 16, 32, 64, 128, 256, 512 and 1024.
+     - the reference model's self-test and the cycle model's per-pass table
+     - open until both pass
+   * - 12
+     - The plan counted about 3,300 SRAM inputs an engine for the hold budget.
+     - low
+     - Corrected to 2,304 (144 a macro). The SRAM clock pins are clocked 30 to 50 ps before the flip-flops.
+     - hold slack at FF in the engine's ``signoff run``, and the insertion and skew script per macro group on the
+       flat routed design
+     - open until both pass
+   * - 13
+     - An ``in_first`` at beat 100 of engine 3's fill was accepted and the new tile went to another engine. Engine 3
+       stayed neither empty nor complete, so it never swapped, and after eight such errors ``in_ready`` stayed low
+       until a core reset. With every other engine busy the first beat had no engine at all.
+     - high
+     - An ``in_first`` inside a tile restarts the new tile in the same engine. ``fill_first`` restarts the fill at
+       beat 0 and replaces the tile number and parameters.
+     - ``cluster_tb +test=framing`` (eight mid-tile ``in_first`` in a row with every engine busy), ``engine_tb
+       +test=fill_restart``
+     - open until both runs pass
+   * - 14
+     - With BOUND at 0.001, a CSR reset alone gave two answers: one part of the plan reloaded the default, another
+       kept 0.001 until the next write. A looser default would silently exceed the error asked for, and under the
+       second reading a later core reset would change the bound without a write.
+     - high
+     - The reload is kept, because the register copy is the architectural one. Tiles whose first beat is accepted
+       before the reload completes use the old bound. The conflicting rule is gone.
+     - ``cluster_tb +test=csr_reset`` (the bound of every tile checked against that rule)
+     - open until ``cluster_tb +test=csr_reset`` passes
+   * - 15
+     - A receiver had taken 3 of the 8 beats of a full record when ``rst_n`` was pulsed alone. It read the next
+       header as payload, and no later record boundary could be found, since any payload word can look like a header.
+     - medium
+     - ``out_first`` is high on every beat that carries a header, and a receiver drops an unfinished record when it
+       sees ``out_first``.
+     - ``cluster_tb +test=core_reset``, with the bench's record parser running across the reset
+     - open until ``cluster_tb +test=core_reset`` passes
+   * - 16
+     - ``rst_n`` falling just before a ``clk`` edge let the synchronizer output fall at once into the synchronous
+       resets and ``in_ready``, inside their setup window. Some flip-flops reset a cycle late, so a half-reset merger
+       could show a false beat, and the source could see ``in_ready`` change inside its setup window. No timing
+       check covered the path.
+     - high
+     - Both edges of each reset are synchronized by two flip-flops, so every reset and ``in_ready`` change on one
+       clock edge and are timed. The synchronizer delay is part of the minimum reset length. ``csr_rst_n`` is
+       treated the same way.
+     - ``signoff run`` crossings and slack at both levels, ``cluster_tb +test=core_reset`` with ``rst_n`` at random
+       phases, and the four-state reset simulation
+     - open until these pass
+   * - 17
+     - Engine A had two words left and engine B was granted early when ``out_ready`` fell. With the pause to all
+       engines, A's last words and B's header left in the same cycles after it. With the pause to A only, B sent into
+       A's record. Words in flight also reached a full output register.
+     - high
+     - The pause goes to every engine on the same edge, and a granted engine waits out the current record in
+       unpaused cycles. A merger buffer of 8 words (at least 4) holds the words in flight.
+     - ``cluster_tb +test=backpressure`` (``out_ready`` low at every word position of a record, short and long),
+       ``engine_tb +test=result_pause``
+     - open until both runs pass
+   * - 18
+     - With the top's registers balanced to 550 ps, ``in_ready`` had to leave 585 ps after the ``clk`` port edge,
+       leaving 35 ps for clock-to-output, gate, buffer and OCV. The inputs, with a minimum delay of 0, would each
+       need about 550 ps of hold delay, thousands of buffers in a 14,000-cell top.
+     - high
+     - Port budgets count from the mean clock arrival at the port registers, so the insertion delay is common to
+       both sides, and each port group's registers stay within 30 ps of their mean.
+     - ``signoff run`` of the cluster (slack, clocks and sdc in ``func`` at SS and FF), and flat timing across both
+       levels
+     - open until both pass
+
+A 256-bit bus from each engine's record buffer to the merger would lift the output limit, but the requirements give
+the engines 64-bit outputs, so it was not taken.

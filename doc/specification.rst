@@ -1,0 +1,771 @@
+========================
+Dieppe-ICE specification
+========================
+
+Dieppe-ICE is an error-bounded compressor for FP32 fields in an HPC data-reduction accelerator. It takes
+16 x 16 x 8 tiles of samples on a 256-bit stream and sends a 256-bit stream of length-headed records, and every
+sample that a decoder rebuilds from the records lies within an absolute error bound that software sets through a
+register port. The chip holds four such clusters, so this one keeps to the clock latency and port budgets that the
+others share.
+
+The cluster is built in ASAP7 at 800 MHz on two levels. The engine is hardened once and placed eight times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Level
+     - Module
+     - Contents
+   * - top
+     - ``cluster``
+     - input port, FP32 converter, dealer, bound setup with its divider, four column stations, merger, register
+       port and the reset synchronizers
+   * - partition
+     - ``engine``
+     - two tile buffers in 16 SRAM banks, the prediction and quantization loop, the Golomb-Rice coder and the
+       record buffer
+
+The parameter ``ENGINES`` on ``cluster`` sets the engine count. We plan 8, and 6 to 8 are accepted after the first
+synthesis. The size estimate is 24,000 cells an engine and 14,000 in the top, 206,000 in all, with 16 SRAM macros an
+engine (128 in all).
+
+Everything seen at the ports and registers, including the record format bit by bit and the resets, is specified in
+*Dieppe-ICE interface*. This document covers the algorithm, the microarchitecture and the physical plan.
+
+Data flow
+=========
+
+Tiles and points
+----------------
+
+A tile holds 2,048 points, 16 along x, 16 along y and 8 along z. Point (x, y, z) has the index
+n = x + 16y + 256z, so x runs fastest. The tile arrives as 256 beats of eight samples in index order, so beat k
+carries points 8k to 8k + 7.
+
+Parameters
+----------
+
+The bound B is a positive normal FP32 number. Every tile uses one parameter set derived from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Parameter
+     - Definition
+     - Range
+   * - e
+     - biased exponent of B minus 127
+     - -126 to 127
+   * - s (step exponent)
+     - e - 8
+     - -134 to 119
+   * - M
+     - 2^23 + mantissa field of B
+     - 2^23 to 2^24 - 1
+   * - E (half width)
+     - (M - 2^14) >> 15
+     - 255 to 511
+   * - W (bin width)
+     - 2E + 1
+     - 511 to 1023, odd, 10 bits
+   * - R (reciprocal)
+     - floor(2^36 / W) + 1
+     - below 2^28, 28 bits
+
+B / 2^s equals M / 2^15, so the shift gives E = floor(B / 2^s - 1/2) exactly. The step 2^s is at most 1/256 of
+the bound. Conversion rounds to the nearest step and costs up to 2^(s-1), and quantization costs up to E steps, so
+the total error is at most (E + 1/2) 2^s, which is within B. Because W is odd, a residual never falls on a bin edge
+and the quantizer has no ties.
+
+Worked example at B = 1.0 (``0x3F80_0000``):
+
+* e = 0, s = -8, and the step is 1/256.
+* M = 2^23, so E = (8,388,608 - 16,384) >> 15 = 255, which is floor(256 - 1/2).
+* W = 511 and R = floor(2^36 / 511) + 1 = 134,480,386 (``0x804_0202``).
+* The samples 0.9990234375 and 1.0009765625 both convert to x = 256. With a prediction of 0 the residual is 256,
+  so q = 1 and the reconstruction is 511 (1.99609375). The decoded value lies 0.99707 and 0.99512 from the two
+  samples, both within the bound.
+
+The top computes E, W and R with a sequential divider of about 40 cycles whenever the bound changes. The register
+port keeps the only architectural copy of the bound, and the core holds a shadow parameter set that is loaded from
+it. *Dieppe-ICE interface* gives the rules for when a new bound takes effect.
+
+Input and conversion
+--------------------
+
+The input register at the west end of the spine takes a beat when ``in_valid`` and ``in_ready`` are both high. The
+dealer uses ``in_first`` to find the start of each tile, and the framing rules are in *Dieppe-ICE interface*. The
+converter has eight lanes and two pipeline stages. It holds the parameter set taken at the tile's first beat for all
+256 beats.
+
+A sample v becomes the int32 point x = v / 2^s, rounded to nearest with ties away from zero:
+
+* Subnormal samples convert the same way (their value is the mantissa times 2^-149).
+* Zero of either sign gives 0.
+* An infinity or NaN, or a rounded value outside [-2^31, 2^31 - 1], saturates by the sign bit of v
+  (2^31 - 1 for sign 0, -2^31 for sign 1) and sets the saturation status bit.
+
+The bound is guaranteed for finite samples that do not saturate.
+
+Dealing
+-------
+
+At a tile's first beat the dealer gives the tile to a free engine, in round-robin order starting from the engine
+after the last one dealt. An engine is free when its ``fill_free`` (as seen through its column station) is high and
+it has not been dealt a tile since that ``fill_free`` was launched. The tile number, parameters and a ``fill_first``
+travel with the first beat. The fill path never stalls, so ``in_ready`` stays high within a tile.
+
+Engine buffers and fill
+-----------------------
+
+An engine holds two tile buffers in 16 banks of ``fakeregfile_128x64`` (128 words of 64 bits, one read and one
+write port). A word holds two points paired along x. One buffer fills while the other is compressed, and the buffers
+swap when the loop has written back the last point of the compressing tile and the filling buffer holds a complete
+tile. A fill beat is four words, written to four different banks of the filling buffer. The bank and address maps
+are given under Memories.
+
+Compression order
+-----------------
+
+The four anchors at (x, y) in {(0, 0), (8, 0), (0, 8), (8, 8)} and z = 0 are known at the start. They are coded
+verbatim in that order, and their reconstruction is x itself. The other 2,044 points are refined in three levels of
+stride h = 4, 2 and 1, each in three passes along x, then y, then z.
+
+The targets of pass (h, d) are the points whose coordinate along d is an odd multiple of h, whose coordinates along
+the dimensions already refined in this level are multiples of h, and whose coordinates along the dimensions not yet
+refined in this level are multiples of 2h. Within a pass the targets are visited with z outermost and x fastest. The
+coding order is the anchors followed by the targets in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 4x
+     - 4y
+     - 4z
+     - 2x
+     - 2y
+     - 2z
+     - 1x
+     - 1y
+     - 1z
+   * - Targets
+     - 4
+     - 8
+     - 16
+     - 32
+     - 64
+     - 128
+     - 256
+     - 512
+     - 1024
+
+No target of a pass depends on another target of the same pass, but every pass reads the reconstructions of the
+passes before it.
+
+Prediction
+----------
+
+Along the pass direction the neighbors of target t are a at t - 3h, b at t - h, c at t + h and d at t + 3h. A
+neighbor is present when its coordinate lies inside the tile (0 to 15 along x and y, 0 to 7 along z). b is always
+present. The prediction uses the reconstructed values, with sums held in at least 36 signed bits and ``>>>`` an
+arithmetic shift right (rounding toward minus infinity).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Neighbors present
+     - Prediction p
+     - Targets (all passes)
+   * - a, b, c, d
+     - (-a + 9b + 9c - d + 8) >>> 4
+     - 760
+   * - a, b, c
+     - (-a + 6b + 3c + 4) >>> 3
+     - 376
+   * - b, c, d
+     - (3b + 6c - d + 4) >>> 3
+     - 376
+   * - b, c
+     - (b + c + 1) >>> 1
+     - 70
+   * - b only (c absent)
+     - b
+     - 462
+
+p is then saturated to [-2^31, 2^31 - 1]. The last column counts the targets of each rule over a tile, as the
+reference model gives them. The stride-4 passes use only the last two rules, because a tile is too short for four
+neighbors at that stride.
+
+Quantization
+------------
+
+The residual is r = x - p (33 bits signed) and m = ``|r|``. A point with m >= 2^26 is an outlier. Otherwise:
+
+#. q0 = (m R) >> 36, which equals floor(m / W).
+#. rem = m - q0 W. If rem > E, then q1 = q0 + 1 and rem1 = rem - W, else q1 = q0 and rem1 = rem.
+#. q = sign(r) q1, with the sign of zero taken as positive, and recon = x - sign(r) rem1.
+
+recon equals p + qW and ``|recon - x| <= E``. The product in step 1 is exact because R exceeds 2^36 / W by at most 1,
+so for m < 2^26 the product overshoots m / W by less than 2^-10, while the fraction of m / W is at most
+1 - 1/W and 1/1023 is larger than 2^-10.
+
+The point is also an outlier when q1 > 65,535 or recon lies outside [-2^31, 2^31 - 1]. An outlier keeps x as its
+reconstruction. The decision is made here, independent of the coder's k, so that the decoder rebuilds exactly the
+values that the loop writes back. Every other point gets the code zigzag(q), which is 2q for q >= 0 and -2q - 1
+otherwise (at most 131,071). The reconstruction is written back into the tile buffer in place of the sample.
+
+Golomb-Rice code
+----------------
+
+The 2,044 predicted points are coded in blocks of 32 entries in coding order, so 63 blocks are full and the last
+holds 28. Anchors are not in blocks. For a block of n entries whose non-outlier codes sum to S (outliers add 0), k
+is the largest value from 0 to 15 with n 2^k <= S, and 0 when S < n. A block is its 4-bit k followed by its
+entries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Entry
+     - Bits
+     - Length
+   * - code c with (c >> k) < 16
+     - (c >> k) ones, a zero, the k low bits of c
+     - 1 to 31
+   * - any other code c (escape)
+     - 16 ones, kind bit 0, c as 32 bits
+     - 49
+   * - outlier (escape)
+     - 16 ones, kind bit 1, x as 32 bits
+     - 49
+
+Sixteen ones therefore always start an escape. The tile bit stream is the four anchors (32 bits each), then blocks
+0 to 63, then zeros up to a 64-bit boundary, packed MSB first. A tile's payload is a parameter word followed by the
+bit stream words. The largest tile is 100,540 bits (every entry escaped), which gives 1,572 payload words in 51
+records. The coder holds two block buffers of 32 entries, one filling and one packing, because a block's k is known
+only when the block is complete.
+
+Records and merger
+------------------
+
+A tile's payload is cut into records of 31 words, and the last record holds the rest. Each record is sent behind one
+header word that gives its tile number, engine, record index within the tile, last flag and length. An engine holds
+two record slots of 32 words and requests the merger when one holds a complete record.
+
+Each column station multiplexes its two engines onto one 64-bit column link, since only one engine sends at a time.
+The merger at the east end grants one engine at a time for one whole record, round-robin among the requesters. It
+knows each record's length from its header and issues the next grant before the current record ends, so that records
+leave back to back. Words go straight into their lane of the output register, the merger writes the engine index into
+the header, and every record starts in lane 0 of a new beat. When the output cannot take words the merger raises
+``result_pause`` to all engines, and a buffer of 8 words at the merger holds the words still in flight. Records of
+different tiles interleave in any order, and the records of one tile leave in order.
+
+Engine pipeline
+===============
+
+The loop from neighbor read to write-back has twelve stages and issues one point a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Stage
+     - Name
+     - Work
+   * - 1
+     - issue
+     - next target from the pass sequencer, bank map and read addresses for its five words, stall checks
+   * - 2
+     - SRAM read
+     - the five banks are read (the word of b can also be the target's own word)
+   * - 3
+     - crossbar
+     - bank outputs routed to the x, a, b, c and d operands, halves selected
+   * - 4
+     - prediction 1
+     - partial sums of the neighbor terms
+   * - 5
+     - prediction 2
+     - final sum, shift and saturation
+   * - 6
+     - residual
+     - r = x - p, its magnitude and the outlier magnitude check
+   * - 7
+     - reciprocal multiply 1
+     - partial products of m R
+   * - 8
+     - reciprocal multiply 2
+     - q0
+   * - 9
+     - reconstruction multiply
+     - q0 W
+   * - 10
+     - reconstruction
+     - remainder, correction, bound check, outlier decision, code to the coder
+   * - 11
+     - write queue
+     - the write-back waits for its bank's write port
+   * - 12
+     - SRAM write
+     - half-word write with ``wmask_in`` (32 bits set)
+
+The anchors take the first four issue slots of a tile and go to the coder as raw values.
+
+The issue stage stalls in three cases:
+
+* At a pass change it waits until the pipeline and the write queue are empty, because the next pass reads the
+  points that this one writes back. No forwarding is needed within a pass.
+* It stalls when the write queue could overflow.
+* It stalls while the coder's ``coder_ready`` is low. The coder accepts every item already in flight, up to 16
+  after ``coder_ready`` falls.
+
+Fill writes have priority at a bank's write port. A write-back that loses waits in the write queue, whose entries
+each retire at the first cycle that their bank's write port is free, several banks in the same cycle. Each bank's
+read and write clocks are gated by their own clock gates with the bank's read and write enables.
+
+Memories
+========
+
+Each of the 16 banks is one ``fakeregfile_128x64``. Address bit 6 selects the buffer, so each tile buffer spans all
+16 banks with 64 words in each. The word of point (x, y, z) has u = x >> 1, and the point is in half x[0] (half 0 in
+bits 31:0, half 1 in bits 63:32).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Value
+   * - bank
+     - (u + 8 y[0] + (y >> 1) + z) mod 16
+   * - address
+     - {buffer, z[2:0], y[3:1]}, 7 bits
+
+The map is one to one. For fixed z and y >> 1 the address is fixed, and the 16 words with u = 0 to 7 and y[0] = 0
+or 1 add 0 to 15 to a common offset, so each bank holds exactly one of them. A fill beat writes four consecutive u
+at one y and z, which are four different banks.
+
+Every point reads five words (its own and those of a, b, c and d), and these fall in distinct banks in every pass.
+Within one pass only the coordinate along the pass direction changes between the five words, so the other terms of
+the bank add the same constant, and it is enough to show that the bank offsets along that direction differ. In the
+table j is the target's position along the pass, and neighbors outside the tile are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 40 38
+
+   * - Pass
+     - Offset
+     - Offsets of target; a, b, c, d
+     - Why they differ mod 16
+   * - x, h = 1
+     - u
+     - target x = 2j + 1 shares word j with b; a, c, d are j - 1, j + 1, j + 2
+     - four consecutive values
+   * - x, h = 2
+     - u
+     - target u odd; u - 3, u - 1, u + 1, u + 3
+     - span 6
+   * - x, h = 4
+     - u
+     - target u; u - 6, u - 2, u + 2, u + 6
+     - span 12
+   * - y, h = 1
+     - 8 y[0] + (y >> 1)
+     - target y = 2j + 1 gives j + 8; j - 1, j, j + 1, j + 2
+     - the target is 6 to 9 away from the others
+   * - y, h = 2
+     - 8 y[0] + (y >> 1)
+     - target y = 4j + 2 gives 2j + 1; 2j - 2, 2j, 2j + 2, 2j + 4
+     - span 6
+   * - y, h = 4
+     - 8 y[0] + (y >> 1)
+     - target y = 8j + 4 gives 4j + 2; 4j - 4, 4j, 4j + 4, 4j + 8
+     - span 12
+   * - z, h = 1
+     - z
+     - z; z - 3, z - 1, z + 1, z + 3
+     - span 6
+   * - z, h = 2
+     - z
+     - z; z - 6, z - 2, z + 2, z + 6
+     - span 12
+   * - z, h = 4
+     - z
+     - z = 4 reads only z = 0
+     - two values
+
+The term 8 y[0] is needed for the y pass at stride 1, where the target would otherwise share its offset with b. A check of every target of the reference model's order finds no collision.
+
+Reads and writes meet in two ways. The fill writes only the filling buffer and the loop touches only the
+compressing one, so they never address the same word. A loop read and a write-back of the same word in one cycle can
+happen only between two targets of one pass that share a word. The read then returns the old contents and only the
+written half changes, which is harmless because the reading target needs its own half and no target of the pass
+depends on another.
+
+Floorplan
+=========
+
+Cluster
+-------
+
+The cluster die is about 560 x 290 um. Engines N0 to N3 are placed in R0 north of a west-east spine, and S0 to S3 in
+MX south of it, so every engine's port edge faces the spine. Neighbors in a row are 12 um apart, the channel limit of
+the specification. The spine is a region of the top, not a channel between partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Dimension
+     - Derivation
+   * - width 560 um
+     - 4 x 128 + 3 x 12 = 548 um of engines and channels, plus 6 um at each side
+   * - height 290 um
+     - 2 x 116 um of engines plus a 44 um spine, plus 7 um at each side
+   * - spine 44 um
+     - see below
+
+Column station c serves N_c and S_c (engine indices 2c and 2c + 1) and sits in the spine between them. The input
+register and converter are at the west end of the spine and the merger at the east end. The top's own logic, about
+14,000 cells, fills a small part of the spine's 24,600 um2.
+
+The busiest cut of the spine lies just west of the last station, where the whole fill broadcast still runs east and
+three column links run toward the merger.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Wires crossing the cut
+     - Count
+   * - fill broadcast: data 256, first 1, tile 16, step 8, bound 32, width 10, reciprocal 28
+     - 351
+   * - fill valid and fill free of the last station's two engines
+     - 4
+   * - three column links (64 data and a valid each)
+     - 195
+   * - requests and grants of six engines, pause
+     - 13
+   * - reset to the last station
+     - 1
+   * - total
+     - 564
+
+At about 22 usable horizontal tracks a micron over M2, M4 and M6, these wires need 26 um. We keep the signal wiring
+near 60% of the spine's horizontal capacity because the station registers, the repeaters on lines of up to 480 um and
+the clock trunk take tracks too, which gives 26 / 0.6 = 43 um, rounded to 44 um. A repeated M4 or M6 line of 480 um
+takes about 300 ps at the slow corner, so every spine hop fits in one 1.25 ns cycle.
+
+Ports of the cluster follow the data flow: the input stream on the west edge at the spine, the output stream on the
+east edge at the spine, and ``clk`` (at the middle), the resets, the register port and scan on the south edge.
+The control pins of both streams sit at the spine, with the data pins around them.
+
+Engine
+------
+
+The engine's trial outline is 128 x 116 um, to be set at RTL freeze for the utilization target. All ports lie on the
+spine-facing edge (south in R0), about 430 signal pins on 128 um, and every port is registered within 10 um of its
+pin. The 16 macros (8.36 x 33.6 um, pins on the west edge on M4) stand in two rows of eight along the edge away from
+the spine. They are placed as facing pairs, MY then R0, so that the two macros of a pair turn their pins toward a
+shared pin channel. The logic lies between the macro rows and the port band.
+
+Partitions route M1 to M6 and the top M1 to M7. M8 and M9 carry power.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Notes
+   * - ``clk``
+     - 800 MHz (1.25 ns)
+     - 100 MHz (10 ns)
+     - enters at the middle of the south edge
+   * - ``csr_clk``
+     - 100 MHz (10 ns)
+     - 100 MHz (10 ns)
+     - asynchronous to ``clk``
+
+The modes are ``func`` and ``shift``, each with its own constraints at each level. Clock gates are ICGx1 cells behind
+a wrapper with SE tied to ``scan_en``. They gate pipeline groups, the coder and each bank's read and write clocks.
+
+The ``clk`` trunk runs from the south pin to the spine, along the spine to the four column taps, and into each
+engine's ``clk`` pin. The insertion budget at the slow corner is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Segment
+     - Budget
+   * - top trunk, ``clk`` port to every engine ``clk`` pin
+     - 300 ps
+   * - engine, ``clk`` pin to its flip-flops
+     - 250 ps
+   * - total to any flip-flop
+     - 550 ps
+   * - limit of the specification
+     - 600 ps
+
+The 50 ps left under the limit covers the difference between budgeted and extracted trees. The top's own registers,
+the column stations above all, are balanced to the engine pin latency plus the engine's internal latency. Inside the
+engine the SRAM clock pins are clocked 30 to 50 ps before the flip-flops, because each engine has 2,304 SRAM inputs
+(144 a macro) with 50 ps of hold, 55 ps with the derate of a typical-only view. All flip-flops and SRAM clock pins of
+both levels lie in one 100 ps window, the skew limit of the specification, and the early SRAM branch uses part of it.
+
+Port budgets count from the mean clock arrival at the port registers, not from the ``clk`` port. The insertion delay
+is common to the source and the cluster, so it does not eat into the budget. ``in_ready``, with 625 ps of output
+delay and 40 ps of setup uncertainty, has 585 ps after the mean arrival for its clock-to-output, gate, buffer and
+wire. The inputs, with a minimum delay of 0, need hold delay only for the spread of the port registers around their
+mean, so we keep each port group's registers within 30 ps of it. The engine's clock latency and port budgets are
+written in one budget file from which both levels' constraints are made, and flat timing on extracted parasitics
+checks them.
+
+Resets
+======
+
+``rst_n`` resets the core (``clk``) and ``csr_rst_n`` the register port (``csr_clk``). Both edges of each reset
+are synchronized by a two-flip-flop synchronizer, so that every flip-flop and ``in_ready`` change on one clock edge.
+Every other flip-flop resets synchronously, because the ASAP7 scan flip-flops have no asynchronous reset. The core
+reset reaches the engines one station register later, all engines on the same edge. What each reset does, its
+minimum length and the behavior of each port are given in *Dieppe-ICE interface*.
+
+Scan
+====
+
+Every flip-flop except those of the reset synchronizers is a scan flip-flop, and chains never mix clocks. Each engine
+has four chains. The cluster has 16 ``clk`` chains, each running through one engine of a column and then the other
+(chain i uses column i / 4 and engine chain i mod 4) with the top's own ``clk`` flip-flops added by the flow, and a
+17th chain for the ``csr_clk`` flip-flops. Shift runs at 100 MHz in mode ``shift``.
+
+Power
+=====
+
+The engine has M1 and M2 rails, M5 and M6 straps and a grid to the SRAMs' M4 pins, with its supply pins on M6. The
+cluster has an M8 and M9 mesh over the whole die that drops through M7 to the engines' M6 pins and to M5 and M6
+straps over the spine.
+
+The static drop limit of 3% a rail is shared between the levels, since their drops add: 0.5% in the engine and 2.5%
+in the top. Each SRAM is taken at 1.5 mW, so an engine's 16 macros draw 24 mW, which is 1.6 W/mm2 over the engine and
+2.8 W/mm2 over the macro bands (128 x 67.2 um). The top grid therefore has its M8 and M9 straps widened over the
+macro bands, and the drop is read over the bands rather than as a die average.
+
+The package assumption is a VDD and a VSS bump every 50 um, each modeled as its pad footprint, with several source
+points on the M9 straps under the pad. We do not model a bump as a single point, because that puts its whole
+current into one via stack and overstates the drop next to it.
+
+Utilization
+===========
+
+Partition utilization is the area of standard cells (taps included, fill and decap excluded) plus macros, over the
+core area, measured on the final routed partition. The target is 54%. In the trial outline the macros alone take
+4,494 um2 of 14,848 um2, so the outline is set at RTL freeze as (macro area + cell area) / 0.54.
+
+Sizes and margins
+=================
+
+Cycle budget
+------------
+
+An engine must compress a tile in at most 2,300 cycles. We count two figures. The tile period runs from one buffer
+swap to the next and sets the throughput. The tile time runs from the start of a tile's compression to its last code
+word in the record buffer, and adds the pipeline fill to the coder and the packing of the last block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 20
+
+   * - Item
+     - Period
+     - Tile time
+   * - 2,044 predicted points at one a cycle
+     - 2,044
+     - 2,044
+   * - 4 anchors
+     - 4
+     - 4
+   * - pass changes at up to 12 cycles
+     - 108 (8 between passes, 1 before the swap)
+     - 96 (8 between passes)
+   * - pipeline fill and coder tail after the last issue
+     -
+     - 44
+   * - budget without stalls
+     - 2,156
+     - 2,188
+   * - requirement
+     - 2,300
+     - 2,300
+
+The bank map leaves no read collision, so the 112 cycles left in the tile time are for write-backs that wait behind
+fill writes and for coder back-pressure. The cycle model schedules every point of a tile against the bank map, the
+write queue and a concurrent fill at every phase. The table below is the output of ``python3 model/cycle_model.py``
+for a write queue of 4 entries and the worst fill phase (a continuous fill starting 14 cycles after the swap). The
+issue column counts issue cycles, and the drain column the cycles from a pass's last issue to the next pass's first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Stride
+     - Points
+     - Issue
+     - Stall
+     - Drain
+   * - anchors
+     - 8
+     - 4
+     - 4
+     - 0
+     - 0
+   * - 4x
+     - 4
+     - 4
+     - 4
+     - 0
+     - 11
+   * - 4y
+     - 4
+     - 8
+     - 8
+     - 0
+     - 11
+   * - 4z
+     - 4
+     - 16
+     - 16
+     - 0
+     - 12
+   * - 2x
+     - 2
+     - 32
+     - 32
+     - 0
+     - 12
+   * - 2y
+     - 2
+     - 64
+     - 64
+     - 0
+     - 12
+   * - 2z
+     - 2
+     - 128
+     - 128
+     - 0
+     - 11
+   * - 1x
+     - 1
+     - 256
+     - 256
+     - 0
+     - 11
+   * - 1y
+     - 1
+     - 512
+     - 512
+     - 0
+     - 11
+   * - 1z
+     - 1
+     - 1024
+     - 1024
+     - 0
+     - 12
+   * - sum
+     -
+     - 2048
+     - 2048
+     - 0
+     - 103
+
+The model gives a tile period of 2,151 cycles (2,148 with no fill) and a tile time of 2,183 (2,180), with a coder
+tail of 44 cycles. The write queue holds at most 3 entries and never overflows, 57 write-backs lose their port to the
+fill in the worst phase, and a queue of 8 entries gives the same figures.
+
+Latency
+-------
+
+A path's latency is the number of ``clk`` edges that capture its data, from the first register after its start to
+the register at its end. Every engine's paths cross the same register stages, one station hop each way, so the
+latencies are equal for every engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 56 16
+
+   * - Path
+     - Capturing edges
+     - Edges
+   * - west port to buffer write
+     - input register, conversion 1, conversion 2, column station, engine fill register, SRAM write
+     - 6
+   * - engine to east port
+     - column station, merger input, output register lane (from the engine's result register)
+     - 3
+   * - record request to first word at the east port
+     - merger request input, merger grant register, engine grant port register, engine result register (header),
+       column station, merger input, output register lane 0 (from the engine's ``result_request`` register)
+     - 7
+
+Each path is at most 7, the limit of the specification. The record request figure holds with the merger idle and
+``out_ready`` high. While records flow, the next grant is issued early and the request latency is hidden.
+
+Throughput
+----------
+
+The cluster sustains 8 x 2,048 / T samples a cycle for a tile period of T cycles. At the required 2,300 cycles this
+is 7.12, and at the cycle model's 2,151 it is 7.62.
+
+The output carries at most one 64-bit word a cycle, because the merger passes one record at a time over one column
+link. At 7 samples a cycle a tile has 2,048 / 7 = 292.6 word cycles. We count every overhead at its worst, including
+the padded lanes of each record's last beat:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Word cycles or bits
+   * - word cycles a tile
+     - 292.6
+   * - padding of the last record's last beat, at most
+     - -3 words
+   * - headers, one per 31 payload words
+     - x 31/32
+   * - payload words
+     - 280.5
+   * - parameter word
+     - -1 word
+   * - bit stream
+     - 17,888 bits
+   * - padding of the bit stream, at most
+     - -63 bits
+   * - anchors, 4 x 32
+     - -128 bits
+   * - k fields, 64 x 4
+     - -256 bits
+   * - left for codes
+     - 17,441 bits
+
+This is 8.5 bits a sample (8.53 a coded point), the output-limited rate. A workload whose codes average more than
+this runs at fewer than 7 samples a cycle, limited by the output.
+
+Open deviation
+==============
+
+The requirements ask for a stream of contiguous length-headed tile records. No engine can hold a whole tile's output,
+because the 16 banks hold exactly the two tile buffers and the top has no SRAM, and a tile's length is known only at
+its end. A tile longer than one record therefore continues in further records, each length-headed and carrying its
+tile number and record index, and records of different tiles interleave. The requirement's contiguous length-headed
+tile record is not met as written, and this stays an open deviation.
