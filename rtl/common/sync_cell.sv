@@ -1,0 +1,24 @@
+// Two-stage synchronizer for a level that changes in another clock domain.
+module sync_cell (
+    input  logic clk,
+    input  logic rst,
+    input  logic data_in,
+    output logic data_out
+);
+
+    logic meta;
+    logic stable;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            meta <= 1'b0;
+            stable <= 1'b0;
+        end else begin
+            meta <= data_in;
+            stable <= meta;
+        end
+    end
+
+    assign data_out = stable;
+
+endmodule
