@@ -45,7 +45,11 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=vectors",
+      "+test=pause",
+      "+test=framing",
+      "+test=reset"
     ],
     "timescale": "1ns/1ps"
   },

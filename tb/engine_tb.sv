@@ -1,0 +1,1378 @@
+`timescale 1ns/1ps
+// Self-checking testbench of one engine partition, driven and judged at its ports.
+module engine_tb;
+
+    // CLOCK
+    real period_ns = 1.25;
+    logic clk = 1'b0;
+    longint edges = 0;                          // rising clk edges so far
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        forever begin
+            #(period_ns / 2.0);
+            clk = ~clk;
+        end
+    end
+
+    always @(posedge clk) edges <= edges + 1;
+
+    // DUT
+    logic         rst_n = 1'b0;
+    logic         fill_valid = 1'b0;
+    logic         fill_first = 1'b0;
+    logic [255:0] fill_data = '0;
+    logic [15:0]  fill_tile = '0;
+    logic [7:0]   fill_step = '0;
+    logic [31:0]  fill_bound = '0;
+    logic [9:0]   fill_width = '0;
+    logic [27:0]  fill_reciprocal = '0;
+    logic         fill_free;
+    logic         result_valid;
+    logic [63:0]  result_data;
+    logic         result_request;
+    logic         result_grant = 1'b0;
+    logic         result_pause = 1'b0;
+    logic [3:0]   scan_out;
+
+    engine dut (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .fill_valid      (fill_valid),
+        .fill_first      (fill_first),
+        .fill_data       (fill_data),
+        .fill_tile       (fill_tile),
+        .fill_step       (fill_step),
+        .fill_bound      (fill_bound),
+        .fill_width      (fill_width),
+        .fill_reciprocal (fill_reciprocal),
+        .fill_free       (fill_free),
+        .result_valid    (result_valid),
+        .result_data     (result_data),
+        .result_request  (result_request),
+        .result_grant    (result_grant),
+        .result_pause    (result_pause),
+        .scan_en         (1'b0),
+        .scan_in         (4'b0000),
+        .scan_out        (scan_out)
+    );
+
+    // TILE GEOMETRY
+    localparam int POINTS = 2048;
+    localparam int PREDICTED = 2044;
+    localparam int BLOCKS = 64;
+    localparam int WORD_LIMIT = 2048;
+    localparam longint INT_MIN = -64'sd2147483648;
+    localparam longint INT_MAX = 64'sd2147483647;
+    localparam longint OUTLIER_MAGNITUDE = 64'sd67108864;
+    localparam longint CODE_LIMIT = 64'sd65535;
+    localparam int DIRECTED = 6;                // directed tiles that the codec can build
+
+    // CHECK BOOKKEEPING
+    int failures = 0;
+    int group_failures [string];
+    string group_names [$];
+
+    function automatic void open_group(string name);
+        if (!group_failures.exists(name)) begin
+            group_failures[name] = 0;
+            group_names.push_back(name);
+        end
+    endfunction
+
+    function automatic void fail(string group, string message);
+        open_group(group);
+        group_failures[group] = group_failures[group] + 1;
+        failures++;
+        if (failures <= 40) begin
+            $display("FAIL %0.3f ns [%s] %s", $realtime, group, message);
+        end
+    endfunction
+
+    function automatic void finish_bench();
+        foreach (group_names[i]) begin
+            if (group_failures[group_names[i]] == 0) begin
+                $display("CHECK %s ok", group_names[i]);
+            end else begin
+                $display("CHECK %s failed (%0d)", group_names[i], group_failures[group_names[i]]);
+            end
+        end
+        if (failures == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL (%0d failures)", failures);
+        end
+        $finish;
+    endfunction
+
+    // TILE CODEC
+    // A class keeps the coder as plain methods, which the simulator compiles once instead of at every call.
+    class tile_codec;
+
+        int anchor_point [4] = '{0, 8, 128, 136};
+        int order_point [PREDICTED];
+        int order_neighbor [PREDICTED][4];          // a, b, c, d, or -1 outside the tile
+
+        // RANDOM NUMBERS
+        // An own generator keeps every run repeatable whatever seeds the simulator is given.
+        longint unsigned random_state = 64'h9E3779B97F4A7C15;
+
+        function automatic void seed_random(longint unsigned seed);
+            random_state = seed * 64'h2545F4914F6CDD1D + 64'h9E3779B97F4A7C15;
+            if (random_state == 0) begin
+                random_state = 1;
+            end
+        endfunction
+
+        function automatic longint unsigned random64();
+            random_state = random_state ^ (random_state << 13);
+            random_state = random_state ^ (random_state >> 7);
+            random_state = random_state ^ (random_state << 17);
+            return random_state;
+        endfunction
+
+        function automatic int random_below(int limit);
+            return int'(random64() % longint'(limit));
+        endfunction
+
+        function automatic longint random_between(longint low, longint high);
+            return low + longint'(random64() % longint'(high - low + 1));
+        endfunction
+
+        // CODING ORDER
+        // The loop nest stays rolled, because unrolling it inflates the simulator's build many times over.
+        function automatic int build_order();
+            int count;
+            int step;
+            int stride;
+            int moved;
+            int size [3];
+            int position [3];
+            int offset [4];
+            bit target;
+            size = '{16, 16, 8};
+            count = 0;
+            /* verilator unroll_disable */
+            for (int level = 0; level < 3; level++) begin
+                step = 4 >> level;
+                /* verilator unroll_disable */
+                for (int d = 0; d < 3; d++) begin
+                    stride = (d == 0) ? 1 : (d == 1) ? 16 : 256;
+                    offset = '{-3 * step, -step, step, 3 * step};
+                    /* verilator unroll_disable */
+                    for (int z = 0; z < 8; z++) begin
+                        /* verilator unroll_disable */
+                        for (int y = 0; y < 16; y++) begin
+                            /* verilator unroll_disable */
+                            for (int x = 0; x < 16; x++) begin
+                                position = '{x, y, z};
+                                target = (position[d] % (2 * step)) == step;
+                                for (int e = 0; e < 3; e++) begin
+                                    if (e < d && position[e] % step != 0) target = 0;
+                                    if (e > d && position[e] % (2 * step) != 0) target = 0;
+                                end
+                                if (target) begin
+                                    order_point[count] = x + 16 * y + 256 * z;
+                                    for (int j = 0; j < 4; j++) begin
+                                        moved = position[d] + offset[j];
+                                        order_neighbor[count][j] = (moved >= 0 && moved < size[d]) ?
+                                            order_point[count] + offset[j] * stride : -1;
+                                    end
+                                    count++;
+                                end
+                            end
+                        end
+                    end
+                end
+            end
+            return count;
+        endfunction
+
+        // PARAMETERS
+        bit param_valid;
+        int param_step;
+        longint param_half;
+        longint param_width;
+        longint param_reciprocal;
+
+        function automatic bit derive_parameters(logic [31:0] bound);
+            longint mantissa;
+            param_valid = !bound[31] && bound[30:23] != 8'd0 && bound[30:23] != 8'hFF;
+            param_step = int'(bound[30:23]) - 127 - 8;
+            mantissa = longint'({1'b1, bound[22:0]});
+            param_half = (mantissa - 64'sd16384) >>> 15;
+            param_width = 2 * param_half + 1;
+            param_reciprocal = (64'sd1 <<< 36) / param_width + 1;
+            return param_valid;
+        endfunction
+
+        // GRID
+        function automatic int top_bit(longint magnitude);
+            int position;
+            position = -1;
+            for (int i = 0; i < 63; i++) begin
+                if (magnitude[i]) position = i;
+            end
+            return position;
+        endfunction
+
+        // Rounds toward zero to the 24 significant bits that an FP32 sample can carry.
+        function automatic longint on_grid(longint value);
+            longint magnitude;
+            int msb;
+            magnitude = value < 0 ? -value : value;
+            msb = top_bit(magnitude);
+            if (msb > 23) begin
+                magnitude = (magnitude >>> (msb - 23)) <<< (msb - 23);
+            end
+            return value < 0 ? -magnitude : magnitude;
+        endfunction
+
+        // PREDICTION AND QUANTIZATION
+        longint work_recon [POINTS];
+
+        function automatic longint clamp32(longint value);
+            if (value < INT_MIN) return INT_MIN;
+            if (value > INT_MAX) return INT_MAX;
+            return value;
+        endfunction
+
+        function automatic longint prediction(int index);
+            int na;
+            int nb;
+            int nc;
+            int nd;
+            longint b;
+            longint c;
+            longint total;
+            na = order_neighbor[index][0];
+            nb = order_neighbor[index][1];
+            nc = order_neighbor[index][2];
+            nd = order_neighbor[index][3];
+            b = work_recon[nb];
+            if (nc < 0) begin
+                total = b;
+            end else begin
+                c = work_recon[nc];
+                if (na >= 0 && nd >= 0) begin
+                    total = (-work_recon[na] + 9 * b + 9 * c - work_recon[nd] + 8) >>> 4;
+                end else if (na >= 0) begin
+                    total = (-work_recon[na] + 6 * b + 3 * c + 4) >>> 3;
+                end else if (nd >= 0) begin
+                    total = (3 * b + 6 * c - work_recon[nd] + 4) >>> 3;
+                end else begin
+                    total = (b + c + 1) >>> 1;
+                end
+            end
+            return clamp32(total);
+        endfunction
+
+        bit quant_outlier;
+        longint quant_code;
+        longint quant_recon;
+
+        function automatic void quantize(longint x, longint p);
+            longint residual;
+            longint magnitude;
+            longint q0;
+            longint q1;
+            longint remainder;
+            residual = x - p;
+            magnitude = residual < 0 ? -residual : residual;
+            quant_outlier = 0;
+            quant_code = 0;
+            quant_recon = x;
+            if (magnitude >= OUTLIER_MAGNITUDE) begin
+                quant_outlier = 1;
+                stat_reason[0]++;
+                return;
+            end
+            q0 = (magnitude * param_reciprocal) >>> 36;
+            remainder = magnitude - q0 * param_width;
+            if (remainder > param_half) begin
+                q1 = q0 + 1;
+                remainder = remainder - param_width;
+            end else begin
+                q1 = q0;
+            end
+            quant_recon = residual < 0 ? x + remainder : x - remainder;
+            if (q1 > CODE_LIMIT || quant_recon < INT_MIN || quant_recon > INT_MAX) begin
+                quant_outlier = 1;
+                stat_reason[q1 > CODE_LIMIT ? 1 : 2]++;
+                quant_recon = x;
+                return;
+            end
+            quant_code = (residual < 0 && q1 > 0) ? 2 * q1 - 1 : 2 * q1;
+        endfunction
+
+        function automatic int block_k(longint total, int entries);
+            int k;
+            k = 0;
+            while (k < 15 && (longint'(entries) <<< (k + 1)) <= total) k++;
+            return k;
+        endfunction
+
+        // ENCODER
+        longint tile_x [POINTS];                    // converted points of the tile under test
+        longint enc_recon [POINTS];
+        logic [63:0] enc_payload [WORD_LIMIT];
+        int enc_words;
+        int enc_bits;
+        bit entry_outlier [PREDICTED];
+        longint entry_code [PREDICTED];
+        int stat_rice;
+        int stat_escapes;
+        int stat_outliers;
+        int stat_k0_code16;
+        int stat_k15_capped;
+        int stat_at_half;
+        int stat_code_limit;                        // codes of q = +-65535
+        int stat_reason [3];                        // outliers by magnitude, code, range
+
+        function automatic void put_bits(longint value, int width);
+            for (int i = width - 1; i >= 0; i--) begin
+                if (value[i]) begin
+                    enc_payload[1 + enc_bits / 64][63 - enc_bits % 64] = 1'b1;
+                end
+                enc_bits++;
+            end
+        endfunction
+
+        function automatic void encode_tile(logic [31:0] bound);
+            int start;
+            int entries;
+            int k;
+            int point;
+            longint total;
+            longint p;
+            void'(derive_parameters(bound));
+            for (int i = 0; i < WORD_LIMIT; i++) enc_payload[i] = 64'd0;
+            enc_bits = 0;
+            stat_rice = 0;
+            stat_escapes = 0;
+            stat_outliers = 0;
+            stat_k0_code16 = 0;
+            stat_k15_capped = 0;
+            stat_at_half = 0;
+            stat_code_limit = 0;
+            stat_reason = '{0, 0, 0};
+            for (int i = 0; i < 4; i++) begin
+                work_recon[anchor_point[i]] = tile_x[anchor_point[i]];
+            end
+            for (int e = 0; e < PREDICTED; e++) begin
+                point = order_point[e];
+                p = prediction(e);
+                quantize(tile_x[point], p);
+                work_recon[point] = quant_recon;
+                entry_outlier[e] = quant_outlier;
+                entry_code[e] = quant_code;
+                if (quant_code >= 2 * CODE_LIMIT - 1) stat_code_limit++;
+                if (!quant_outlier && (quant_recon - tile_x[point] == param_half || tile_x[point] - quant_recon == param_half)) begin
+                    stat_at_half++;
+                end
+            end
+            for (int i = 0; i < 4; i++) begin
+                put_bits(tile_x[anchor_point[i]] & 64'hFFFFFFFF, 32);
+            end
+            for (int block = 0; block < BLOCKS; block++) begin
+                start = block * 32;
+                entries = (PREDICTED - start < 32) ? PREDICTED - start : 32;
+                total = 0;
+                for (int e = start; e < start + entries; e++) begin
+                    if (!entry_outlier[e]) total += entry_code[e];
+                end
+                k = block_k(total, entries);
+                if (k == 15 && (longint'(entries) <<< 16) <= total) stat_k15_capped++;
+                put_bits(k, 4);
+                for (int e = start; e < start + entries; e++) begin
+                    if (entry_outlier[e]) begin
+                        put_bits(64'hFFFF, 16);
+                        put_bits(1, 1);
+                        put_bits(tile_x[order_point[e]] & 64'hFFFFFFFF, 32);
+                        stat_outliers++;
+                    end else if ((entry_code[e] >>> k) < 16) begin
+                        for (int j = 0; j < (entry_code[e] >>> k); j++) put_bits(1, 1);
+                        put_bits(0, 1);
+                        put_bits(entry_code[e], k);
+                        stat_rice++;
+                    end else begin
+                        put_bits(64'hFFFF, 16);
+                        put_bits(0, 1);
+                        put_bits(entry_code[e], 32);
+                        stat_escapes++;
+                        if (k == 0 && entry_code[e] == 16) stat_k0_code16++;
+                    end
+                end
+            end
+            enc_payload[0] = {bound, 8'(param_step), 14'd0, 10'(param_width)};
+            enc_words = 1 + (enc_bits + 63) / 64;
+            for (int n = 0; n < POINTS; n++) enc_recon[n] = work_recon[n];
+        endfunction
+
+        // DECODER
+        logic [63:0] dec_payload [WORD_LIMIT];
+        int dec_words;
+        longint dec_recon [POINTS];
+        logic [31:0] dec_bound;
+        int dec_step;
+        longint dec_half;
+        string dec_error;
+        int dec_position;
+
+        function automatic longint get_bits(int width);
+            longint value;
+            value = 0;
+            if (dec_position + width > (dec_words - 1) * 64) begin
+                if (dec_error == "") dec_error = $sformatf("stream ends at bit %0d inside an entry", dec_position);
+                return 0;
+            end
+            for (int i = 0; i < width; i++) begin
+                value = (value <<< 1) | longint'(dec_payload[1 + dec_position / 64][63 - dec_position % 64]);
+                dec_position++;
+            end
+            return value;
+        endfunction
+
+        // Decodes dec_payload[0 .. dec_words-1] and leaves dec_error empty on success.
+        function automatic void decode_tile();
+            logic [63:0] word;
+            int start;
+            int entries;
+            int ones;
+            int k;
+            int point;
+            longint total;
+            longint code;
+            longint q;
+            longint p;
+            longint value;
+            dec_error = "";
+            dec_position = 0;
+            if (dec_words < 2 || dec_words > WORD_LIMIT) begin
+                dec_error = $sformatf("payload of %0d words", dec_words);
+                return;
+            end
+            word = dec_payload[0];
+            dec_bound = word[63:32];
+            if (!derive_parameters(dec_bound)) begin
+                dec_error = $sformatf("parameter word bound %08h is not a positive normal number", dec_bound);
+                return;
+            end
+            if (word[31:24] != 8'(param_step) || word[9:0] != 10'(param_width) || word[23:10] != 14'd0) begin
+                dec_error = $sformatf("parameter word %016h does not follow from its bound (s %0d, W %0d)",
+                                      word, param_step, param_width);
+                return;
+            end
+            dec_step = param_step;
+            dec_half = param_half;
+            for (int i = 0; i < 4; i++) begin
+                work_recon[anchor_point[i]] = longint'($signed(32'(get_bits(32))));
+            end
+            for (int block = 0; block < BLOCKS && dec_error == ""; block++) begin
+                start = block * 32;
+                entries = (PREDICTED - start < 32) ? PREDICTED - start : 32;
+                k = int'(get_bits(4));
+                total = 0;
+                for (int e = start; e < start + entries && dec_error == ""; e++) begin
+                    point = order_point[e];
+                    p = prediction(e);
+                    ones = 0;
+                    while (ones < 16 && dec_error == "" && get_bits(1) == 1) ones++;
+                    if (ones < 16) begin
+                        code = (longint'(ones) <<< k) | get_bits(k);
+                    end else if (get_bits(1) == 1) begin
+                        work_recon[point] = longint'($signed(32'(get_bits(32))));
+                        continue;
+                    end else begin
+                        code = get_bits(32);
+                        if ((code >>> k) < 16 && dec_error == "") begin
+                            dec_error = $sformatf("entry %0d: escaped code %0d fits the Rice form at k %0d", e, code, k);
+                        end
+                    end
+                    q = code[0] ? -((code + 1) >>> 1) : code >>> 1;
+                    value = p + q * param_width;
+                    if ((q > CODE_LIMIT || q < -CODE_LIMIT || value < INT_MIN || value > INT_MAX) && dec_error == "") begin
+                        dec_error = $sformatf("entry %0d: code %0d decodes out of range", e, code);
+                    end
+                    work_recon[point] = value;
+                    total += code;
+                end
+                if (dec_error == "" && block_k(total, entries) != k) begin
+                    dec_error = $sformatf("block %0d: k %0d does not follow from its codes (sum %0d)", block, k, total);
+                end
+            end
+            if (dec_error != "") return;
+            if (dec_words != 1 + (dec_position + 63) / 64) begin
+                dec_error = $sformatf("payload has %0d words for %0d stream bits", dec_words, dec_position);
+                return;
+            end
+            for (int i = dec_position; i < (dec_words - 1) * 64; i++) begin
+                if (dec_payload[1 + i / 64][63 - i % 64]) begin
+                    dec_error = "padding bits are not zero";
+                    return;
+                end
+            end
+            for (int n = 0; n < POINTS; n++) dec_recon[n] = work_recon[n];
+        endfunction
+
+        // DIRECTED TILES
+        // A plan fixes each entry's quantized step q and an offset inside the bin, so the tile
+        // exercises exactly the coder cases that the plan names.
+        longint plan_q [PREDICTED];
+        longint plan_offset [PREDICTED];
+        bit plan_fixed [PREDICTED];
+        longint plan_value [PREDICTED];
+
+        function automatic void clear_plan();
+            for (int e = 0; e < PREDICTED; e++) begin
+                plan_q[e] = 0;
+                plan_offset[e] = 0;
+                plan_fixed[e] = 0;
+                plan_value[e] = 0;
+            end
+        endfunction
+
+        function automatic void synthesize(logic [31:0] bound, bit grid);
+            int point;
+            longint p;
+            longint x;
+            void'(derive_parameters(bound));
+            for (int i = 0; i < 4; i++) begin
+                if (grid) tile_x[anchor_point[i]] = on_grid(tile_x[anchor_point[i]]);
+                work_recon[anchor_point[i]] = tile_x[anchor_point[i]];
+            end
+            for (int e = 0; e < PREDICTED; e++) begin
+                point = order_point[e];
+                p = prediction(e);
+                x = plan_fixed[e] ? plan_value[e] : clamp32(p + plan_q[e] * param_width + plan_offset[e]);
+                if (grid) x = on_grid(x);
+                tile_x[point] = x;
+                quantize(x, p);
+                work_recon[point] = quant_recon;
+            end
+        endfunction
+
+        // Directed cases on integer points: 0 tie and bin edges, 1 short codes and escapes, 2 every entry an
+        // outlier, 3 outlier kinds and range edges, 4 large codes with k capped at 15, 5 random full-range points.
+        function automatic string directed_name(int which);
+            case (which)
+                0: return "bin_edges";
+                1: return "short_escapes";
+                2: return "all_outliers";
+                3: return "outlier_kinds";
+                4: return "k_capped";
+                default: return "full_range";
+            endcase
+        endfunction
+
+        function automatic logic [31:0] directed_bound(int which);
+            case (which)
+                0: return 32'h3F800000;
+                1: return 32'h3A83126F;
+                2: return 32'h3F800000;
+                3: return 32'h3F800000;
+                4: return 32'h40FFFFFF;
+                default: return 32'h3EBD70A4;
+            endcase
+        endfunction
+
+        // Builds tile_x for a directed case; grid keeps every point exact in FP32 at the case's step.
+        function automatic void directed_tile(int which, bit grid);
+            longint edges [12];
+            longint value;
+            logic [31:0] bound;
+            bound = directed_bound(which);
+            void'(derive_parameters(bound));
+            clear_plan();
+            for (int n = 0; n < POINTS; n++) tile_x[n] = 0;
+            case (which)
+                0: begin
+                    edges = '{param_half, -param_half, param_half + 1, -param_half - 1, param_width + param_half,
+                              -param_width - param_half, param_width + param_half + 1, -param_width - param_half - 1,
+                              7 * param_width - param_half, -7 * param_width + param_half, 1, -1};
+                    for (int e = PREDICTED - 1024; e < PREDICTED; e++) begin
+                        if (random_below(3) == 0) begin
+                            plan_fixed[e] = 1;
+                            plan_value[e] = edges[random_below(12)];
+                        end
+                    end
+                end
+                1: begin
+                    // block 0: code 16 at k 0, escaped
+                    // block 1: code 15 at k 0, sixteen bits without an escape
+                    // block 2: q 20 among 31 zeros, escaped
+                    // block 3: code 32 alone gives k 1 and an escape
+                    // block 4: codes 30 and 2 give k 1 and no escape
+                    // block 5: two codes 16 give k 1 and no escape
+                    plan_q[0] = 8;
+                    plan_q[32 + 5] = -8;
+                    plan_q[64 + 17] = 20;
+                    plan_q[96 + 31] = 16;
+                    plan_q[128 + 3] = 15;
+                    plan_q[128 + 9] = 1;
+                    plan_q[160 + 1] = 8;
+                    plan_q[160 + 2] = 8;
+                    for (int e = 192; e < PREDICTED; e++) begin
+                        plan_q[e] = (random_below(4) == 0) ? random_between(-24, 24) : 0;
+                        plan_offset[e] = random_between(-param_half, param_half);
+                    end
+                end
+                2: begin
+                    for (int i = 0; i < 4; i++) tile_x[anchor_point[i]] = random_between(-(64'sd1 <<< 30), 64'sd1 <<< 30);
+                    tile_x[anchor_point[1]] = 64'sd2147483520;
+                    tile_x[anchor_point[2]] = -64'sd2147483648;
+                end
+                3: begin
+                    // constant field near the top of the range, so a step up leaves it
+                    for (int i = 0; i < 4; i++) tile_x[anchor_point[i]] = 64'sd2147483264;
+                    for (int e = PREDICTED - 1024; e < PREDICTED; e++) begin
+                        case (random_below(8))
+                            0: begin plan_fixed[e] = 1; plan_value[e] = INT_MAX; end
+                            1: begin plan_fixed[e] = 1; plan_value[e] = 64'sd2147483392; end
+                            2: plan_offset[e] = -OUTLIER_MAGNITUDE;
+                            3: plan_offset[e] = -OUTLIER_MAGNITUDE + 1;
+                            4: plan_offset[e] = -(CODE_LIMIT * param_width + param_half);
+                            5: plan_offset[e] = -(CODE_LIMIT * param_width + param_half + 1);
+                            6: plan_offset[e] = -(64'sd1 <<< 31) - (64'sd1 <<< 30);
+                            default: plan_offset[e] = random_between(-param_half, param_half);
+                        endcase
+                    end
+                end
+                4: begin
+                    for (int e = 0; e < PREDICTED; e++) begin
+                        plan_q[e] = (random_below(2) == 0) ? CODE_LIMIT : -CODE_LIMIT;
+                        plan_offset[e] = random_between(-param_half / 2, param_half / 2);
+                    end
+                end
+                default: begin
+                    for (int n = 0; n < POINTS; n++) tile_x[n] = random_between(INT_MIN, INT_MAX);
+                    for (int e = 0; e < PREDICTED; e++) begin
+                        plan_fixed[e] = 1;
+                        plan_value[e] = (random_below(8) == 0) ? ((random_below(2) == 0) ? INT_MIN : INT_MAX) :
+                                        random_between(INT_MIN, INT_MAX);
+                    end
+                end
+            endcase
+            // keep planned steps inside the range, so a plan never asks for a point that cannot exist
+            if (which == 2 || which == 4) begin
+                void'(derive_parameters(bound));
+                for (int i = 0; i < 4; i++) begin
+                    if (grid) tile_x[anchor_point[i]] = on_grid(tile_x[anchor_point[i]]);
+                    work_recon[anchor_point[i]] = tile_x[anchor_point[i]];
+                end
+                for (int e = 0; e < PREDICTED; e++) begin
+                    longint p;
+                    p = prediction(e);
+                    if (which == 2) begin
+                        value = (p > 0) ? p - (64'sd1 <<< 27) : p + (64'sd1 <<< 27);
+                    end else begin
+                        value = p + ((p > 0) ? -CODE_LIMIT : CODE_LIMIT) * param_width + plan_offset[e];
+                    end
+                    if (grid) value = on_grid(value);
+                    tile_x[order_point[e]] = value;
+                    quantize(value, p);
+                    work_recon[order_point[e]] = quant_recon;
+                end
+            end else begin
+                synthesize(bound, grid);
+            end
+        endfunction
+
+        // Says so when a directed tile does not reach the coder case that it was built for.
+        function automatic string directed_miss(int which);
+            bit reached;
+            case (which)
+                0: reached = stat_at_half > 50;
+                1: reached = stat_k0_code16 >= 3 && stat_escapes >= 4;
+                2: reached = stat_outliers == PREDICTED;
+                3: reached = stat_reason[0] > 20 && stat_reason[1] > 20 && stat_reason[2] > 20 && stat_code_limit > 20;
+                4: reached = stat_k15_capped > 30 && stat_code_limit > 1000;
+                default: reached = stat_outliers > 1000;
+            endcase
+            if (reached) return "";
+            return $sformatf("directed tile %s misses its case (rice %0d escapes %0d outliers %0d k0/16 %0d capped %0d at E %0d)",
+                                      directed_name(which), stat_rice, stat_escapes, stat_outliers, stat_k0_code16,
+                                      stat_k15_capped, stat_at_half);
+        endfunction
+
+        // Smooth field of a few plane waves, amplitude in steps of the bound.
+        function automatic void smooth_tile(real amplitude, real noise, int seed);
+            real phase [4];
+            real frequency [4][3];
+            real value;
+            for (int w = 0; w < 4; w++) begin
+                phase[w] = 6.283 * real'(random_below(1000)) / 1000.0 + real'(seed);
+                for (int d = 0; d < 3; d++) frequency[w][d] = 0.05 + 0.25 * real'(random_below(1000)) / 1000.0;
+            end
+            for (int n = 0; n < POINTS; n++) begin
+                value = 0.0;
+                for (int w = 0; w < 4; w++) begin
+                    value += amplitude / real'(w + 1) * $sin(frequency[w][0] * real'(n % 16) + frequency[w][1] * real'((n / 16) % 16)
+                                                       + frequency[w][2] * real'(n / 256) + phase[w]);
+                end
+                value += noise * (real'(random_below(2001)) - 1000.0) / 1000.0;
+                tile_x[n] = longint'($rtoi(value));
+            end
+        endfunction
+    endclass
+
+    tile_codec codec = new();
+
+    // TILES IN FLIGHT
+    localparam int SLOTS = 8;
+
+    logic [31:0] slot_points [SLOTS][POINTS];
+    logic [31:0] slot_bound [SLOTS];
+    logic [15:0] slot_number [SLOTS];
+    logic [63:0] slot_expected [SLOTS][WORD_LIMIT];
+    int slot_words [SLOTS];
+    int slot_records [SLOTS];
+    int slot_case [SLOTS];                      // vector case, or -1
+    logic [63:0] slot_file_payload [SLOTS][WORD_LIMIT];
+    logic [31:0] slot_file_recon [SLOTS][POINTS];
+    int next_slot = 0;
+    int expected [$];                           // slots of filled tiles, in output order
+    int tiles_done = 0;
+    longint output_words = 0;                   // headers included
+    longint input_points = 0;
+
+    function automatic bit slot_in_use(int slot);
+        foreach (expected[i]) begin
+            if (expected[i] == slot) return 1;
+        end
+        return 0;
+    endfunction
+
+    // Takes codec.tile_x as the next tile and returns its slot.
+    function automatic int prepare_tile(logic [15:0] number, logic [31:0] bound, int vector_case);
+        int slot;
+        slot = next_slot;
+        next_slot = (next_slot + 1) % SLOTS;
+        if (slot_in_use(slot)) fail("setup", "more tiles in flight than the bench holds");
+        for (int n = 0; n < POINTS; n++) slot_points[slot][n] = 32'(codec.tile_x[n]);
+        slot_bound[slot] = bound;
+        slot_number[slot] = number;
+        slot_case[slot] = vector_case;
+        codec.encode_tile(bound);
+        for (int i = 0; i < WORD_LIMIT; i++) slot_expected[slot][i] = codec.enc_payload[i];
+        slot_words[slot] = codec.enc_words;
+        slot_records[slot] = (codec.enc_words + 30) / 31;
+        return slot;
+    endfunction
+
+    // FILL PORT
+    int fill_gap_percent = 0;
+    longint fill_first_edge = -100;             // edge count when the last fill_first was driven
+    longint fill_first_before = -100;           // the one before it
+    longint fill_complete_edge = -100;          // edge count when the last beat of a whole tile was driven
+    bit fill_started = 0;
+    int fills_waiting = 0;                      // whole fills not yet swapped in
+
+    function automatic void fill_noise();
+        fill_valid = 1'b0;
+        fill_first = codec.random64() % 2 == 1;
+        fill_data = {codec.random64(), codec.random64(), codec.random64(), codec.random64()};
+        fill_tile = 16'(codec.random64());
+        fill_step = 8'(codec.random64());
+        fill_bound = 32'(codec.random64());
+        fill_width = 10'(codec.random64());
+        fill_reciprocal = 28'(codec.random64());
+    endfunction
+
+    task automatic fill_beats(int slot, int first_beat, int count, bit with_first);
+        for (int beat = first_beat; beat < first_beat + count; beat++) begin
+            while (fill_gap_percent > 0 && codec.random_below(100) < fill_gap_percent) begin
+                @(negedge clk);
+                fill_noise();
+            end
+            @(negedge clk);
+            fill_noise();
+            fill_valid = 1'b1;
+            fill_first = with_first && beat == first_beat;
+            for (int i = 0; i < 8; i++) fill_data[32 * i +: 32] = slot_points[slot][8 * beat + i];
+            if (fill_first) begin
+                void'(codec.derive_parameters(slot_bound[slot]));
+                fill_tile = slot_number[slot];
+                fill_step = 8'(codec.param_step);
+                fill_bound = slot_bound[slot];
+                fill_width = 10'(codec.param_width);
+                fill_reciprocal = 28'(codec.param_reciprocal);
+                fill_first_before = fill_first_edge;
+                fill_first_edge = edges;
+                fill_started = 1;
+            end
+            if (beat == 255) begin
+                fill_complete_edge = edges;
+                fills_waiting++;
+                expected.push_back(slot);
+            end
+        end
+        @(negedge clk);
+        fill_noise();
+    endtask
+
+    task automatic fill_tile_when_free(int slot);
+        wait_free();
+        fill_beats(slot, 0, 256, 1);
+    endtask
+
+    task automatic wait_free();
+        longint start;
+        start = edges;
+        while (!(fill_free && rst_n)) begin
+            @(negedge clk);
+            if (edges - start > 20000) begin
+                fail("fill", "fill_free stays low");
+                finish_bench();
+            end
+        end
+    endtask
+
+    // MERGER MODEL AND PORT MONITOR
+    bit checking = 0;
+    longint reset_edge = 0;
+    longint release_edge = 0;
+    bit free_seen = 1'b1;
+    longint free_rises [$];
+    bit merger_on = 0;
+    int grant_delay_max = 0;
+    int pause_percent = 0;
+    int grant_wait = 0;
+    bit record_active = 0;
+    longint grant_edge = -100;
+    longint last_word_edge = -100;
+    bit pause_history [8];
+    logic [63:0] record_words [32];
+    int record_seen = 0;
+    int record_total = 32;
+    bit timing_broken = 0;
+    logic [63:0] received [WORD_LIMIT];
+    int received_words = 0;
+    int records_of_tile = 0;
+    int records_granted = 0;                    // of the tiles still expected
+
+    function automatic void begin_reset();
+        reset_edge = edges;
+        record_active = 0;
+        record_seen = 0;
+        received_words = 0;
+        records_of_tile = 0;
+        records_granted = 0;
+        expected.delete();
+        fills_waiting = 0;
+        fill_started = 0;
+        fill_first_edge = -100;
+        fill_first_before = -100;
+        fill_complete_edge = -100;
+        result_grant = 1'b0;
+        result_pause = 1'b0;
+        for (int i = 0; i < 8; i++) pause_history[i] = 0;
+    endfunction
+
+    function automatic int outstanding_records();
+        int total;
+        total = 0;
+        foreach (expected[i]) total += slot_records[expected[i]];
+        return total - records_granted;
+    endfunction
+
+    function automatic void finish_tile(int slot);
+        logic [31:0] bound;
+        string group;
+        group = slot_case[slot] >= 0 ? "vectors" : "payload";
+        for (int n = 0; n < POINTS; n++) codec.tile_x[n] = longint'($signed(slot_points[slot][n]));
+        bound = slot_bound[slot];
+        if (received_words != slot_words[slot]) begin
+            fail(group, $sformatf("tile %0d: %0d payload words, %0d expected", slot_number[slot], received_words, slot_words[slot]));
+        end else begin
+            for (int i = 0; i < received_words; i++) begin
+                if (received[i] != slot_expected[slot][i]) begin
+                    fail(group, $sformatf("tile %0d: payload word %0d is %016h, %016h expected", slot_number[slot], i,
+                                          received[i], slot_expected[slot][i]));
+                    break;
+                end
+            end
+        end
+        if (slot_case[slot] >= 0) begin
+            for (int i = 0; i < received_words; i++) begin
+                if (received[i] != slot_file_payload[slot][i]) begin
+                    fail("vectors", $sformatf("%s: payload word %0d is %016h, the case file has %016h",
+                                              case_name(slot_case[slot]), i, received[i], slot_file_payload[slot][i]));
+                    break;
+                end
+            end
+        end
+        for (int i = 0; i < received_words; i++) codec.dec_payload[i] = received[i];
+        codec.dec_words = received_words;
+        codec.decode_tile();
+        if (codec.dec_error != "") begin
+            fail("decode", $sformatf("tile %0d: %s", slot_number[slot], codec.dec_error));
+        end else begin
+            void'(codec.derive_parameters(bound));
+            if (codec.dec_bound != bound) fail("decode", $sformatf("tile %0d carries bound %08h, %08h filled", slot_number[slot], codec.dec_bound, bound));
+            for (int n = 0; n < POINTS; n++) begin
+                if (codec.dec_recon[n] - codec.tile_x[n] > codec.param_half || codec.tile_x[n] - codec.dec_recon[n] > codec.param_half) begin
+                    fail("bound", $sformatf("tile %0d point %0d: recon %0d against %0d, E %0d", slot_number[slot], n,
+                                            codec.dec_recon[n], codec.tile_x[n], codec.param_half));
+                    break;
+                end
+                if (slot_case[slot] >= 0 && 32'(codec.dec_recon[n]) != slot_file_recon[slot][n]) begin
+                    fail("vectors", $sformatf("%s: point %0d decodes to %0d, the case file has %0d", case_name(slot_case[slot]),
+                                              n, codec.dec_recon[n], $signed(slot_file_recon[slot][n])));
+                    break;
+                end
+            end
+        end
+        tiles_done++;
+    endfunction
+
+    function automatic void finish_record();
+        logic [63:0] header;
+        int slot;
+        int length;
+        bit last;
+        header = record_words[0];
+        length = int'(header[4:0]);
+        last = header[24];
+        records_granted++;
+        if (expected.size() == 0) begin
+            fail("records", $sformatf("record %016h with no tile filled", header));
+            return;
+        end
+        slot = expected[0];
+        if (header[63:48] != slot_number[slot]) begin
+            fail("records", $sformatf("header %016h: tile %0d expected", header, slot_number[slot]));
+        end
+        if (header[47:40] != 8'd0) fail("records", $sformatf("header %016h: engine field is not zero", header));
+        if (header[39:32] != 8'(records_of_tile)) begin
+            fail("records", $sformatf("header %016h: record %0d expected", header, records_of_tile));
+        end
+        if (header[31:25] != 7'd0 || header[23:5] != 19'd0) fail("records", $sformatf("header %016h: reserved bits set", header));
+        if (!last && length != 31) fail("records", $sformatf("header %016h: a record that is not the last holds 31 words", header));
+        if (last != (received_words + length >= slot_words[slot])) begin
+            fail("records", $sformatf("header %016h: last flag wrong at payload word %0d of %0d", header, received_words + length,
+                                      slot_words[slot]));
+        end
+        for (int i = 1; i <= length && received_words < WORD_LIMIT; i++) begin
+            received[received_words] = record_words[i];
+            received_words++;
+        end
+        records_of_tile++;
+        output_words += length + 1;
+        if (last || received_words >= WORD_LIMIT) begin
+            finish_tile(slot);
+            void'(expected.pop_front());
+            records_granted -= records_of_tile;
+            received_words = 0;
+            records_of_tile = 0;
+        end
+    endfunction
+
+    function automatic void monitor_step();
+        longint j;
+        bit expect_word;
+        j = edges;
+        if (!checking) return;
+
+        // reset window
+        if (!rst_n) begin
+            if (j >= reset_edge + 2) begin
+                if (result_valid) fail("reset", "result_valid high in reset");
+                if (result_request) fail("reset", "result_request high in reset");
+            end
+            free_seen = fill_free;
+            return;
+        end
+        if (j <= reset_edge + 1) begin
+            free_seen = fill_free;
+            return;
+        end
+
+        // fill_free
+        // Its level in reset is not specified, so it may rise once just after the reset ends.
+        if (fill_free && !free_seen && j <= release_edge + 3) begin
+            free_seen = 1'b1;
+        end
+        if (fill_free && !free_seen) begin
+            if (fills_waiting == 0) begin
+                fail("fill", "fill_free rises with no whole tile waiting");
+            end else if (j < fill_complete_edge + 2 && fills_waiting == 1) begin
+                fail("fill", "fill_free rises before the last beat is written");
+            end else begin
+                fills_waiting--;
+            end
+            free_rises.push_back(j);
+        end
+        if (!fill_free && free_seen && !(j >= fill_first_edge + 1 && j <= fill_first_edge + 3)
+            && !(j >= fill_first_before + 1 && j <= fill_first_before + 3)) begin
+            fail("fill", "fill_free falls with no fill_first two edges before");
+        end
+        if (fill_free && fill_started && j >= fill_first_edge + 3 && fill_first_edge > fill_complete_edge) begin
+            fail("fill", "fill_free still high three edges after fill_first");
+            fill_started = 0;
+        end
+        free_seen = fill_free;
+
+        // result words
+        expect_word = record_active && j >= grant_edge + 2 && !pause_history[(j - 2) % 8] && record_seen < record_total;
+        if (timing_broken) expect_word = record_active && result_valid;
+        if (result_valid && !expect_word) begin
+            fail("result", record_active ? "word at a paused edge or past the end of the record" : "word without a grant");
+            timing_broken = 1;
+        end
+        if (!result_valid && expect_word) begin
+            fail("result", $sformatf("no word %0d edges after the grant at an unpaused edge", j - grant_edge));
+            timing_broken = 1;
+        end
+        if (result_valid && expect_word) begin
+            if (record_seen == 0) begin
+                record_total = 1 + int'(result_data[4:0]);
+                if (result_data[4:0] == 5'd0) begin
+                    fail("records", $sformatf("header %016h has length 0", result_data));
+                    record_total = 1;
+                end
+            end
+            record_words[record_seen] = result_data;
+            record_seen++;
+            if (record_seen == record_total) begin
+                finish_record();
+                record_active = 0;
+                last_word_edge = j;
+            end
+        end
+
+        // request
+        if (result_request && !record_active && j >= grant_edge + 2 && outstanding_records() <= 0) begin
+            fail("result", "result_request high with no complete record left");
+        end
+
+        // grant and pause
+        result_grant = 1'b0;
+        if (merger_on && !record_active && result_request && j >= grant_edge + 2 && j >= last_word_edge) begin
+            if (grant_wait > 0) begin
+                grant_wait--;
+            end else begin
+                result_grant = 1'b1;
+                record_active = 1;
+                grant_edge = j;
+                record_seen = 0;
+                record_total = 32;
+                grant_wait = grant_delay_max > 0 ? codec.random_below(grant_delay_max + 1) : 0;
+            end
+        end
+        result_pause = pause_percent > 0 && codec.random_below(100) < pause_percent;
+        pause_history[j % 8] = result_pause;
+    endfunction
+
+    initial begin
+        forever begin
+            @(negedge clk);
+            #(period_ns / 4.0);
+            monitor_step();
+        end
+    end
+
+    // SEQUENCES
+    task automatic apply_reset(int cycles);
+        @(negedge clk);
+        rst_n = 1'b0;
+        fill_noise();
+        begin_reset();
+        checking = 1;
+        repeat (cycles) @(negedge clk);
+        rst_n = 1'b1;
+        release_edge = edges;
+    endtask
+
+    task automatic wait_done(int limit);
+        longint start;
+        start = edges;
+        while (expected.size() > 0 || record_active) begin
+            @(negedge clk);
+            if (edges - start > limit) begin
+                fail("records", $sformatf("%0d tiles still expected after %0d cycles", expected.size(), limit));
+                return;
+            end
+        end
+    endtask
+
+    logic [15:0] tile_counter = 16'h0;
+
+    function automatic logic [15:0] next_number();
+        tile_counter = tile_counter + 16'h1234 + 16'(codec.random_below(7));
+        return tile_counter;
+    endfunction
+
+    // VECTOR CASES
+    localparam int CASES = 11;
+
+    function automatic string case_name(int index);
+        case (index)
+            0: return "zero";
+            1: return "smooth";
+            2: return "smooth_b2";
+            3: return "tie";
+            4: return "k0_code16";
+            5: return "zeros_one_large";
+            6: return "all_escape";
+            7: return "outliers";
+            8: return "special";
+            9: return "noise";
+            10: return "edge_values";
+            default: return "";
+        endcase
+    endfunction
+
+    logic [255:0] file_beats [256];
+    logic [31:0] file_params [6];
+    logic [63:0] file_payload [WORD_LIMIT + 1];
+    logic [255:0] file_recon [256];
+
+    function automatic bit load_case(int index);
+        string stem;
+        stem = {"tests/cases/", case_name(index)};
+        for (int i = 0; i < 6; i++) file_params[i] = 32'hDEADBEEF;
+        file_payload[0] = 64'hFFFF_FFFF_FFFF_FFFF;
+        file_beats[255] = {8{32'hDEADBEEF}};
+        file_recon[255] = {8{32'hDEADBEEF}};
+        $readmemh({stem, ".points.hex"}, file_beats);
+        $readmemh({stem, ".params.hex"}, file_params);
+        $readmemh({stem, ".payload.hex"}, file_payload);
+        $readmemh({stem, ".recon.hex"}, file_recon);
+        if (file_params[5] == 32'hDEADBEEF || file_payload[0] > WORD_LIMIT || file_payload[0] < 2
+            || file_beats[255] == {8{32'hDEADBEEF}} || file_recon[255] == {8{32'hDEADBEEF}}) begin
+            fail("vectors", $sformatf("case %s is missing or incomplete", case_name(index)));
+            return 0;
+        end
+        void'(codec.derive_parameters(file_params[0]));
+        if (!codec.param_valid || file_params[1] != 32'(codec.param_step) || file_params[2] != 32'(codec.param_half)
+            || file_params[3] != 32'(codec.param_width) || file_params[4] != 32'(codec.param_reciprocal)) begin
+            fail("vectors", $sformatf("case %s: parameters do not follow from bound %08h", case_name(index), file_params[0]));
+        end
+        for (int n = 0; n < POINTS; n++) codec.tile_x[n] = longint'($signed(file_beats[n / 8][32 * (n % 8) +: 32]));
+        return 1;
+    endfunction
+
+    function automatic void attach_case(int slot, int index);
+        for (int i = 0; i < WORD_LIMIT; i++) slot_file_payload[slot][i] = (i < file_payload[0]) ? file_payload[i + 1] : 64'd0;
+        for (int n = 0; n < POINTS; n++) slot_file_recon[slot][n] = file_recon[n / 8][32 * (n % 8) +: 32];
+        if (file_payload[0] != 64'(slot_words[slot])) begin
+            fail("vectors", $sformatf("%s: the case file holds %0d payload words, the bench's encoder %0d", case_name(index),
+                                      file_payload[0], slot_words[slot]));
+        end
+    endfunction
+
+    // TESTS
+    task automatic test_workload();
+        int slot;
+        int tiles;
+        longint period;
+        longint worst;
+        logic [31:0] bound;
+        tiles = 7;
+        bound = 32'h3A83126F;
+        merger_on = 1;
+        for (int t = 0; t < tiles; t++) begin
+            void'(codec.derive_parameters(bound));
+            codec.smooth_tile(40.0 * real'(codec.param_width), 0.4 * real'(codec.param_width), t);
+            slot = prepare_tile(next_number(), bound, -1);
+            input_points += POINTS;
+            fill_tile_when_free(slot);
+        end
+        wait_done(8 * 2400);
+        worst = 0;
+        for (int i = 1; i < free_rises.size(); i++) begin
+            period = free_rises[i] - free_rises[i - 1];
+            $display("tile %0d: %0d cycles from compression start to the next", i - 1, period);
+            if (i >= 2 && period > worst) worst = period;
+        end
+        if (free_rises.size() != tiles) fail("throughput", $sformatf("%0d swaps seen for %0d tiles", free_rises.size(), tiles));
+        $display("FIGURE tile_cycles %0d", worst);
+        $display("workload ratio %.2f (%0d input bits, %0d output bits with headers)",
+                 real'(input_points * 32) / real'(output_words * 64), input_points * 32, output_words * 64);
+        if (worst > 2300 || worst == 0) fail("throughput", $sformatf("tile period %0d cycles, the specification allows 2300", worst));
+        open_group("throughput");
+    endtask
+
+    task automatic test_vectors();
+        int slot;
+        merger_on = 1;
+        grant_delay_max = 3;
+        pause_percent = 10;
+        for (int c = 0; c < CASES; c++) begin
+            if (load_case(c)) begin
+                slot = prepare_tile(next_number(), file_params[0], c);
+                attach_case(slot, c);
+                fill_tile_when_free(slot);
+            end
+        end
+        for (int d = 0; d < DIRECTED; d++) begin
+            codec.directed_tile(d, 0);
+            slot = prepare_tile(next_number(), codec.directed_bound(d), -1);
+            if (codec.directed_miss(d) != "") fail("directed", codec.directed_miss(d));
+            fill_tile_when_free(slot);
+        end
+        wait_done(4 * 2400);
+        open_group("vectors");
+        open_group("directed");
+    endtask
+
+    bit pause_test_over = 0;
+
+    task automatic test_pause();
+        int slot;
+        logic [31:0] bound;
+        merger_on = 1;
+        fill_gap_percent = 25;
+        fork
+            begin
+                int settings [4][2];
+                settings = '{'{0, 0}, '{30, 3}, '{60, 25}, '{95, 8}};
+                while (!pause_test_over) begin
+                    int pick;
+                    pick = codec.random_below(4);
+                    pause_percent = settings[pick][0];
+                    grant_delay_max = settings[pick][1];
+                    repeat (300 + codec.random_below(1500)) @(negedge clk);
+                end
+            end
+        join_none
+        for (int t = 0; t < 5; t++) begin
+            bound = (t % 2 == 0) ? 32'h3EBD70A4 : 32'h3F7FFFFF;
+            void'(codec.derive_parameters(bound));
+            codec.smooth_tile(0.0, 3000.0 * real'(codec.param_width), t);
+            slot = prepare_tile(next_number(), bound, -1);
+            fill_tile_when_free(slot);
+        end
+        wait_done(12 * 2400);
+        pause_test_over = 1;
+        pause_percent = 0;
+        open_group("result");
+    endtask
+
+    task automatic test_framing();
+        int slot [6];
+        logic [31:0] bounds [6];
+        int cut [3];
+        bounds = '{32'h3F800000, 32'h3A83126F, 32'h447A0000, 32'h3EBD70A4, 32'h3C23D70A, 32'h40490FDB};
+        cut = '{1, 100, 255};
+        merger_on = 1;
+        grant_delay_max = 2;
+        for (int t = 0; t < 6; t++) begin
+            void'(codec.derive_parameters(bounds[t]));
+            codec.smooth_tile(60.0 * real'(codec.param_width), 2.0 * real'(codec.param_width), t);
+            slot[t] = t;
+            next_slot = t;
+            void'(prepare_tile(next_number(), bounds[t], -1));
+        end
+        next_slot = 6;
+
+        // restarts after 1, 100 and 255 beats, each with new parameters
+        wait_free();
+        for (int t = 0; t < 3; t++) begin
+            fill_beats(slot[t], 0, cut[t], 1);
+        end
+        fill_beats(slot[3], 0, 256, 1);
+
+        // a whole tile waits behind the one in compression, then stray beats arrive
+        fill_tile_when_free(slot[4]);
+        for (int i = 0; i < 40 && !fill_free; i++) begin
+            @(negedge clk);
+            fill_noise();
+            fill_valid = 1'b1;
+            fill_first = 1'b0;
+        end
+        @(negedge clk);
+        fill_noise();
+        if (fill_free) fail("framing", "stray beats were not sent while the filled tile waited");
+        fill_tile_when_free(slot[5]);
+        wait_done(4 * 2400);
+        if (tiles_done != 3) fail("framing", $sformatf("%0d tiles came out, 3 expected", tiles_done));
+        open_group("framing");
+    endtask
+
+    task automatic test_reset();
+        int slot;
+        logic [31:0] bound;
+        bound = 32'h3EBD70A4;
+        merger_on = 1;
+        pause_percent = 30;
+        grant_delay_max = 4;
+
+        // in the middle of a fill, then a tile at once
+        void'(codec.derive_parameters(bound));
+        codec.smooth_tile(0.0, 2000.0 * real'(codec.param_width), 1);
+        slot = prepare_tile(next_number(), bound, -1);
+        wait_free();
+        fill_beats(slot, 0, 100, 1);
+        apply_reset(32);
+        codec.smooth_tile(0.0, 2000.0 * real'(codec.param_width), 2);
+        slot = prepare_tile(next_number(), bound, -1);
+        fill_beats(slot, 0, 256, 1);
+
+        // in the middle of a record, then a tile at once
+        while (!(record_active && record_seen >= 3)) @(negedge clk);
+        apply_reset(32 + codec.random_below(9));
+        codec.smooth_tile(0.0, 2000.0 * real'(codec.param_width), 3);
+        slot = prepare_tile(next_number(), bound, -1);
+        fill_beats(slot, 0, 256, 1);
+
+        // with both buffers full and records held back
+        merger_on = 0;
+        codec.smooth_tile(20.0 * real'(codec.param_width), 0.5 * real'(codec.param_width), 4);
+        slot = prepare_tile(next_number(), bound, -1);
+        fill_tile_when_free(slot);
+        repeat (600) @(negedge clk);
+        if (!result_request) fail("reset", "no record requested 600 cycles into a noisy tile");
+        apply_reset(32);
+        merger_on = 1;
+        codec.smooth_tile(30.0 * real'(codec.param_width), 0.5 * real'(codec.param_width), 5);
+        slot = prepare_tile(next_number(), bound, -1);
+        fill_beats(slot, 0, 256, 1);
+        wait_done(3 * 2400);
+        if (tiles_done != 1) fail("reset", $sformatf("%0d tiles came out after the resets, 1 expected", tiles_done));
+        open_group("reset");
+    endtask
+
+    // MAIN
+    initial begin
+        string test;
+        longint unsigned seed;
+        real limit_ns;
+        test = "workload";
+        seed = 1;
+        void'($value$plusargs("test=%s", test));
+        void'($value$plusargs("seed=%d", seed));
+        codec.seed_random(seed);
+        if (codec.build_order() != PREDICTED) fail("setup", "the coding order does not hold 2044 points");
+        fill_noise();
+        limit_ns = 60000.0 * period_ns;
+        fork
+            begin
+                #(limit_ns);
+                fail("watchdog", $sformatf("run %s did not end within %.0f ns", test, limit_ns));
+                finish_bench();
+            end
+        join_none
+        open_group("result");
+        open_group("records");
+        open_group("payload");
+        open_group("decode");
+        open_group("bound");
+        open_group("fill");
+        apply_reset(40);
+        case (test)
+            "workload": test_workload();
+            "vectors": test_vectors();
+            "pause": test_pause();
+            "framing": test_framing();
+            "reset": test_reset();
+            default: fail("setup", {"unknown test ", test});
+        endcase
+        repeat (20) @(negedge clk);
+        if (result_request) fail("result", "result_request high at the end");
+        $display("%s: %0d tiles checked in %0d cycles", test, tiles_done, edges);
+        finish_bench();
+    end
+
+endmodule
