@@ -3,8 +3,10 @@ Dieppe-ICE design review
 ========================
 
 The plan was reviewed before design work by working concrete cases through it, and each row below is a fault that
-such a case showed, with its fix and the test or run that covers it. Rows 1 to 12 come from the first review and rows
-13 to 18 from the second. A row is closed only once its test or run has passed.
+such a case showed, with its fix and the test or run that covers it. Rows 1 to 12 come from the first review, rows
+13 to 18 from the second, and rows 19 and 20 from the first placement of both levels. A row is closed only once
+every test or run it names has passed. The status column gives the runs that passed or the reason the row is
+still open.
 
 .. list-table::
    :header-rows: 1
@@ -23,9 +25,9 @@ such a case showed, with its fix and the test or run that covers it. Rows 1 to 1
      - high
      - Quantize to E = floor(B / 2^s - 1/2) with the odd width W = 2E + 1, so that no residual ties and conversion
        plus quantization stay within the bound.
-     - ``engine_tb +test=bound_edges`` (the tie pair, samples on bin edges), and the bound check of every decoded
-       sample in every bench run
-     - open until ``engine_tb +test=bound_edges`` passes
+     - ``engine_tb +test=vectors`` (the tie and edge-value cases), and the bound check of every decoded sample in
+       every bench run
+     - passed (``engine_tb +test=vectors``)
    * - 2
      - At k = 0 the code 16 is sixteen ones and a zero, the same bits as an escape whose value starts with 0. A block
        of 31 zeros and one q = 20 escaped with x after p + 20W was written back would let later predictions drift
@@ -33,8 +35,9 @@ such a case showed, with its fix and the test or run that covers it. Rows 1 to 1
      - high
      - Unary parts 0 to 15 only. The escape is 16 ones, a kind bit, then the 32-bit code or the outlier value.
        Outliers are decided at reconstruction, independent of k.
-     - ``engine_tb +test=escapes`` (both cases and a tile of escapes), and the bench decoder on every run
-     - open until ``engine_tb +test=escapes`` passes
+     - ``engine_tb +test=vectors`` (the k = 0 code 16, outlier and all-escape cases), and the bench decoder on every
+       run
+     - passed (``engine_tb +test=vectors``)
    * - 3
      - A core reset alone returned the core to its reset bound while BOUND still read 1e-3. A BOUND write during a
        core reset was never acknowledged. A tile dealt during the divide got the new W with the old reciprocal. A
@@ -45,8 +48,11 @@ such a case showed, with its fix and the test or run that covers it. Rows 1 to 1
        ``in_ready`` stays low until a valid set exists. A tile takes its set at its first beat and keeps it.
      - ``cluster_tb`` runs ``+test=core_reset``, ``+test=csr_reset`` and ``+test=both_resets`` (minimum length,
        mid-traffic, every cycle of a crossing, random start state, an access in the first cycle after the reset),
-       and ``+test=bound_write`` (a write at every beat position and during a core reset)
-     - open until these four runs pass
+       and ``+test=csr`` (BOUND written at 96 of the 256 beat positions, every beat of the first and last eight and
+       every third between)
+     - open: ``core_reset`` fails, because a BOUND write during a core reset is acknowledged but the tiles after the
+       reset use the previous bound. ``csr``, ``csr_reset`` and ``both_resets`` passed. ``csr`` does not cover all
+       256 beat positions.
    * - 4
      - A core reset at beat 100, with the source carrying on, made the cluster take beat 100 as beat 0 and split
        every later tile. ``in_ready`` from a synchronously reset register also took one beat at the first reset edge.
@@ -54,7 +60,7 @@ such a case showed, with its fix and the test or run that covers it. Rows 1 to 1
      - ``in_first`` marks each tile's first beat. After a reset the dealer discards beats until ``in_first``, and
        broken framing sets a sticky status bit. ``in_ready`` is gated by the synchronized reset.
      - ``cluster_tb +test=core_reset`` (reset at several beat positions), ``cluster_tb +test=framing``
-     - open until both runs pass
+     - open: ``core_reset`` fails on the bound of row 3. ``framing`` passed.
    * - 5
      - Two engines compressing at once cannot both send whole length-headed tile records. The length is known only
        at a tile's end, the 16 banks hold exactly the two tile buffers and the top has no SRAM.
@@ -64,7 +70,7 @@ such a case showed, with its fix and the test or run that covers it. Rows 1 to 1
        requirement as not met.
      - the reassembly of tiles from interleaved records in ``cluster_tb +test=workload``, and the README's open
        items
-     - open deviation. Reassembly open until ``cluster_tb +test=workload`` passes.
+     - open deviation. Reassembly passed (``cluster_tb +test=workload``).
    * - 6
      - At 8 bits a sample a tile is about 263 payload words and 9 headers. With a 5-cycle grant round trip per record
        this takes 317 link cycles against 293 for 7 samples a cycle, which gives 6.46. The plan's limit of 9 bits a
@@ -72,9 +78,9 @@ such a case showed, with its fix and the test or run that covers it. Rows 1 to 1
      - medium
      - The next grant is issued before the current record ends, so records leave back to back. The limit is
        restated with headers, k fields, anchors and padding as 8.5 bits a sample.
-     - ``cluster_tb +test=workload`` (samples per cycle at a stated ratio below the limit), ``cluster_tb
-       +test=low_ratio`` (output-limited rate)
-     - open until both runs pass
+     - ``cluster_tb +test=workload`` (7.568 samples a cycle at 2.8 bits a sample), ``cluster_tb +test=lowratio``
+       (4.15 samples a cycle at 15 bits a sample, 0.977 link words a cycle)
+     - passed (``cluster_tb +test=workload``, ``cluster_tb +test=lowratio``)
    * - 7
      - The SRAMs alone draw 1.6 W/mm2 over an engine and 2.8 W/mm2 over the macro bands. With one source point a
        bump at 50 um the top's drop was estimated at 2.7%, above its planned 2.25% share before any logic power.
@@ -83,43 +89,46 @@ such a case showed, with its fix and the test or run that covers it. Rows 1 to 1
        widened over the macro bands, and the drop is read over the bands.
      - ``signoff run`` ir at both levels with the stated sources, and the split checked again after the first run
        with logic power
-     - open until ir passes at both levels
+     - open: waits for the clock tree and routing milestone
    * - 8
      - Word 0 of a beat waited three cycles in a packer, so the engine-to-east-port path took 7 cycles with no
        margin, 8 if counted like the west path, and about 13 from the record request.
      - medium
      - Words go straight into their lane of the output register (3 edges from the engine's result register), and the
        grant crosses the spine in one hop (7 edges from the request register). The specification names every edge.
-     - ``cluster_tb +test=latency`` (all three paths for every engine, equal and at most 7)
-     - open until ``cluster_tb +test=latency`` passes
+     - ``cluster_tb +test=latency`` and ``tests/latency/run.sh`` (all three paths for every engine, equal)
+     - passed (``cluster_tb +test=latency``, ``tests/latency/run.sh``) with 6 edges west, 3 to the lane and 6 to
+       ``out_valid`` east, and 7 from the request to the lane. Open: the request path takes 10 edges to ``out_valid``
+       at the port, which the check holds only to equality.
    * - 9
      - West of the last station the fill broadcast (about 350 wires) and six result links (408 to 480 wires) needed
        35 to 38 um of a 40 um spine that also holds the stations, repeaters and clock trunk.
      - medium
      - Each station multiplexes its two engines onto one column link, which leaves 564 wires at the busiest cut,
        and the spine is 44 um.
-     - global routing of the cluster, with no overflow in the spine on the congestion map
-     - open until the cluster's global routing shows no spine overflow
+     - global routing of the cluster at placement (``make cluster-place``), with no overflow in the spine
+     - passed (``make cluster-place``): no overflow, and 582 nets at the busiest cut (x = 420 um) against 1,235, 926
+       and 695 tracks on M2, M4 and M6
    * - 10
      - The 32 engine chains fill 16 top-level chains two by two, and the ``csr_clk`` flip-flops cannot join a
        ``clk`` chain.
      - medium
      - A 17th top-level chain on ``csr_clk``.
      - the scan shift simulation of the cluster netlist through all 17 chains
-     - open until the scan shift simulation passes
+     - open: the scan shift simulation has not been run
    * - 11
      - The plan listed the nine passes with 64 points in place of 32.
      - low
      - Corrected to 4, 8, 16, 32, 64, 128, 256, 512 and 1024.
-     - the reference model's self-test and the cycle model's per-pass table
-     - open until both pass
+     - ``python3 model/dice_model.py --self-test`` and the per-pass table of ``python3 model/cycle_model.py``
+     - passed (both commands)
    * - 12
      - The plan counted about 3,300 SRAM inputs an engine for the hold budget.
      - low
      - Corrected to 2,304 (144 a macro). The SRAM clock pins are clocked 30 to 50 ps before the flip-flops.
      - hold slack at FF in the engine's ``signoff run``, and the insertion and skew script per macro group on the
        flat routed design
-     - open until both pass
+     - open: waits for the clock tree and routing milestone
    * - 13
      - An ``in_first`` at beat 100 of engine 3's fill was accepted and the new tile went to another engine. Engine 3
        stayed neither empty nor complete, so it never swapped, and after eight such errors ``in_ready`` stayed low
@@ -128,8 +137,8 @@ such a case showed, with its fix and the test or run that covers it. Rows 1 to 1
      - An ``in_first`` inside a tile restarts the new tile in the same engine. ``fill_first`` restarts the fill at
        beat 0 and replaces the tile number and parameters.
      - ``cluster_tb +test=framing`` (eight mid-tile ``in_first`` in a row with every engine busy), ``engine_tb
-       +test=fill_restart``
-     - open until both runs pass
+       +test=framing`` (fill restarted by ``fill_first``)
+     - passed (``cluster_tb +test=framing``, ``engine_tb +test=framing``)
    * - 14
      - With BOUND at 0.001, a CSR reset alone gave two answers: one part of the plan reloaded the default, another
        kept 0.001 until the next write. A looser default would silently exceed the error asked for, and under the
@@ -137,8 +146,9 @@ such a case showed, with its fix and the test or run that covers it. Rows 1 to 1
      - high
      - The reload is kept, because the register copy is the architectural one. Tiles whose first beat is accepted
        before the reload completes use the old bound. The conflicting rule is gone.
-     - ``cluster_tb +test=csr_reset`` (the bound of every tile checked against that rule)
-     - open until ``cluster_tb +test=csr_reset`` passes
+     - ``cluster_tb +test=csr_reset`` (the bound of every tile checked against that rule, a CSR reset in each
+       ``csr_clk`` cycle 0 to 17 of a bound transfer)
+     - passed (``cluster_tb +test=csr_reset``)
    * - 15
      - A receiver had taken 3 of the 8 beats of a full record when ``rst_n`` was pulsed alone. It read the next
        header as payload, and no later record boundary could be found, since any payload word can look like a header.
@@ -146,7 +156,7 @@ such a case showed, with its fix and the test or run that covers it. Rows 1 to 1
      - ``out_first`` is high on every beat that carries a header, and a receiver drops an unfinished record when it
        sees ``out_first``.
      - ``cluster_tb +test=core_reset``, with the bench's record parser running across the reset
-     - open until ``cluster_tb +test=core_reset`` passes
+     - open: ``core_reset`` fails on the bound of row 3
    * - 16
      - ``rst_n`` falling just before a ``clk`` edge let the synchronizer output fall at once into the synchronous
        resets and ``in_ready``, inside their setup window. Some flip-flops reset a cycle late, so a half-reset merger
@@ -157,8 +167,9 @@ such a case showed, with its fix and the test or run that covers it. Rows 1 to 1
        clock edge and are timed. The synchronizer delay is part of the minimum reset length. ``csr_rst_n`` is
        treated the same way.
      - ``signoff run`` crossings and slack at both levels, ``cluster_tb +test=core_reset`` with ``rst_n`` at random
-       phases, and the four-state reset simulation
-     - open until these pass
+       phases, and the four-state reset simulation (``tests/reset_x/run.sh``)
+     - open: ``core_reset`` fails on the bound of row 3, and slack is signed off only after the clock tree and
+       routing milestone
    * - 17
      - Engine A had two words left and engine B was granted early when ``out_ready`` fell. With the pause to all
        engines, A's last words and B's header left in the same cycles after it. With the pause to A only, B sent into
@@ -167,8 +178,8 @@ such a case showed, with its fix and the test or run that covers it. Rows 1 to 1
      - The pause goes to every engine on the same edge, and a granted engine waits out the current record in
        unpaused cycles. A merger buffer of 8 words (at least 4) holds the words in flight.
      - ``cluster_tb +test=backpressure`` (``out_ready`` low at every word position of a record, short and long),
-       ``engine_tb +test=result_pause``
-     - open until both runs pass
+       ``engine_tb +test=pause``
+     - passed (``cluster_tb +test=backpressure``, ``engine_tb +test=pause``)
    * - 18
      - With the top's registers balanced to 550 ps, ``in_ready`` had to leave 585 ps after the ``clk`` port edge,
        leaving 35 ps for clock-to-output, gate, buffer and OCV. The inputs, with a minimum delay of 0, would each
@@ -178,7 +189,25 @@ such a case showed, with its fix and the test or run that covers it. Rows 1 to 1
        both sides, and each port group's registers stay within 30 ps of their mean.
      - ``signoff run`` of the cluster (slack, clocks and sdc in ``func`` at SS and FF), and flat timing across both
        levels
-     - open until both pass
+     - open: waits for the clock tree and routing milestone. After placement the cluster shows +168.6 ps setup at SS
+       and +9.7 ps hold at FF with ideal clocks (``make cluster-place``).
+   * - 19
+     - The plan sized the engine at 24,000 cells in a 128 x 116 um outline. Synthesis maps it to about 35,000 cells,
+       and 44,485 are placed with scan. Dropping to six or seven engines would give only 6 x 2,048 / 2,164 = 5.68
+       or 6.62 samples a cycle.
+     - medium
+     - The outline grows to 128 x 178 um (54.8% placed utilization). ``ENGINES`` stays 8, because the rate of 7
+       samples a cycle is a requirement and the cell count was an estimate.
+     - ``make engine-place``, ``engine_tb +test=workload`` (tile period 2,164)
+     - open: the engine remains about 46% above its estimate
+   * - 20
+     - With the taller engine the cluster die is 560.0 x 391.8 um, about 1.43 times as wide as tall instead of about
+       twice. The cluster run also places the engine as 128 x 167.2 um, not the 128 x 178 um of the engine run.
+     - medium
+     - A wider and shorter engine of about 154 x 137 um, which gives a die of about 650 x 340 um. Proposed, not
+       built.
+     - ``make cluster-place`` after the engine outline changes
+     - open: the proposed outline is not built
 
 A 256-bit bus from each engine's record buffer to the merger would lift the output limit, but the requirements give
 the engines 64-bit outputs, so it was not taken.

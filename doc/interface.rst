@@ -186,8 +186,12 @@ x = 8 (k mod 2) + i, y = (k / 2) mod 16 and z = k / 32 (integer division).
 ``in_first`` is high on beat 0 of every tile and low on the others. ``in_ready`` is:
 
 * high within a tile, on beats 1 to 255, because the fill path never stalls;
-* where a tile must start, high only while the core holds a valid parameter set and some engine is free;
-* low while the core reset is active, since it is the AND of its register and the inverted synchronized reset.
+* after the edge that takes beat 255, still high if another engine is free, and otherwise low until 3 edges after
+  some engine's ``fill_free`` rises;
+* low from the 2nd ``clk`` edge after ``rst_n`` falls, since it is the AND of its register and the inverted
+  synchronized reset;
+* after a reset, low until 2 edges after the core's parameter set becomes valid. This is 36 edges after ``rst_n``
+  rises for a core reset alone and 57 edges at power-up.
 
 ``in_valid`` may fall between beats of a tile, and the tile resumes with the next beat that transfers.
 
@@ -208,18 +212,20 @@ Framing
    * - ``in_first`` low where a tile must start
      - the beat is discarded and STATUS bit 1 is set. Beats are discarded until one with ``in_first``.
 
-After a core reset a tile must start, so the beats before the first ``in_first`` are discarded under the last rule.
+After a core reset a tile must start, so the beats before the first ``in_first`` are discarded as under the last
+rule, but without setting STATUS bit 1.
 The tile number is a 16-bit count of the first beats accepted since the core reset, wrapping, with the first tile
-numbered 0. An interrupted tile uses up its number, so the numbers in the output can have gaps. Each tile takes the
-parameter set that is valid at its first beat and keeps it to the end. Only samples of beats that go into a tile can
-set the saturation bit.
+numbered 0, which goes to engine 0. An interrupted tile uses up its number, so the numbers in the output can have
+gaps. Each tile takes the parameter set that is valid at its first beat and keeps it to the end. Only samples of
+beats delivered to an engine can set the saturation bit.
 
 Output stream
 =============
 
 A beat transfers when ``out_valid`` and ``out_ready`` are both high at a rising ``clk`` edge. Once ``out_valid`` is
 high it stays high, with ``out_data`` and ``out_first`` stable, until the beat transfers. A core reset is the only
-exception. Word i of a beat (lane i) is in bits 64i + 63 to 64i of ``out_data``.
+exception. Word i of a beat (lane i) is in bits 64i + 63 to 64i of ``out_data``. ``out_valid`` rises when the beat
+holds 4 words or the last word of a record.
 
 A record is its header word and 1 to 31 payload words. The header is in lane 0 of a new beat and the other words
 follow in lane order, so a record of L payload words takes ceil((L + 1) / 4) beats. The lanes after the last word of
@@ -283,16 +289,28 @@ Every access is a four-phase handshake on ``csr_clk``. The port samples its inpu
 
 #. The host raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable, and holds them until
    ``csr_ack`` is high.
-#. The port raises ``csr_ack`` when the access is complete. After a read, ``csr_rdata`` is valid while ``csr_ack``
-   is high. At other times ``csr_rdata`` has no meaning.
+#. The port raises ``csr_ack`` when the access is complete. After a read, ``csr_rdata`` holds the read value from
+   the acknowledge until the next access. After a write it reads zero.
 #. The host lowers ``csr_req``.
-#. The port lowers ``csr_ack`` at the first edge at which it sees ``csr_req`` low. The host raises ``csr_req``
-   again only after ``csr_ack`` is low.
+#. The port lowers ``csr_ack`` at the 2nd edge after ``csr_req`` falls. The host raises ``csr_req`` again only
+   after ``csr_ack`` is low.
 
-``csr_ack`` rises within 4 ``csr_clk`` cycles after ``csr_req`` rises for every access except an accepted BOUND write
-while the core is out of reset. That access is acknowledged when its transfer to the core completes, within 64
-``csr_clk`` cycles, a bound that also covers a reload in progress. ``csr_ack`` is low while the register port's
-synchronized reset is active.
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Access
+     - ``csr_ack`` rises
+   * - read, write other than an accepted BOUND write, rejected BOUND write
+     - at the 2nd ``csr_clk`` edge after ``csr_req`` rises
+   * - accepted BOUND write while the core is in reset
+     - at the 2nd edge, at once
+   * - accepted BOUND write while the core runs
+     - when its transfer to the core completes, about 10 cycles (``cluster_tb +test=csr``)
+
+The limit for a BOUND write is 64 ``csr_clk`` cycles, which also covers a reload in progress. The core's parameter set
+is updated 31 ``clk`` cycles after the core sees the synchronized request. ``csr_ack`` is its register ANDed with the
+inverse of the register port's synchronized reset, so it is low while that reset is active.
 
 Registers
 ---------
@@ -325,7 +343,7 @@ Registers
      - TILES
      - RO
      - 0
-     - tiles whose last record has left the output port, modulo 2^32
+     - tiles whose last record has left the output port, modulo 2^32. Each crossing adds at most 65,535.
    * - 0x4 to 0xF
      - none
      - RO
@@ -335,15 +353,22 @@ Registers
 A BOUND write is accepted when ``csr_wdata`` is a positive normal FP32 number (sign 0, biased exponent 1 to 254).
 It then updates BOUND and starts a transfer to the core, even when the value is unchanged. Any other value leaves
 BOUND unchanged, sets STATUS bit 2 and is acknowledged at once. Writing a 1 to a STATUS bit clears it. An event that
-arrives in the cycle of a clearing write leaves its bit set. Writes to ID and TILES are ignored and acknowledged.
+arrives in the cycle of a clearing write leaves its bit set. Writes to ID and TILES are ignored and acknowledged. The
+saturation bit is set only by samples of beats delivered to an engine.
 
 Bound transfer and status events
 --------------------------------
 
 The register port sends a held copy of BOUND to the core with a four-phase level handshake, a request in
-``csr_clk`` and an acknowledge in ``clk``. It starts a transfer after every accepted BOUND write, after its own reset
-ends, and whenever the core reports (through a synchronizer) that it has no valid parameter set, which is the case
-after a core reset. Transfers run one at a time. The core starts the divider when it is idle, its acknowledge is low
+``csr_clk`` and an acknowledge in ``clk``. Transfers run one at a time, and one starts:
+
+* after every accepted BOUND write;
+* after a CSR reset, once the acknowledge synchronizer reads low;
+* after a core reset, when the core reports (through a synchronizer) that it has no valid parameter set.
+
+The register port learns that the core is in reset from a registered copy of the synchronized core reset, which it
+synchronizes into ``csr_clk``. The core keeps its old set until a new one replaces it in one cycle, so ``in_ready``
+does not fall during the reload after a CSR reset. The core starts the divider when it is idle, its acknowledge is low
 and the synchronized request is high. It raises the acknowledge and replaces its parameter set only if the request
 has stayed high for the whole division. Otherwise it drops the result and starts again on the next high request.
 
@@ -351,9 +376,9 @@ Tiles whose first beat is accepted after a BOUND write's acknowledge use the new
 accepted after the core's update and before the acknowledge may use either bound.
 
 Saturation and framing events and the count of finished tiles cross from ``clk`` to ``csr_clk`` by four-phase
-handshakes that carry a held value. Events and counts that arrive during a handshake join the next one. An event or
-a tile's last record leaving the output port shows in STATUS and TILES within 200 ns, and TILES never counts a tile
-before its last beat has transferred.
+handshakes that carry a held value. Events and counts that arrive during a handshake join the next one, and the count
+carried by one handshake saturates at 16 bits. An event or a tile's last record leaving the output port shows in
+STATUS and TILES within 200 ns, and TILES never counts a tile before its last beat has transferred.
 
 Engine ports
 ============
@@ -376,7 +401,7 @@ its pin. All are on ``clk`` except the scan ports, which are used in mode ``shif
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset from the column station, active low
+     - synchronous reset from the column station, active low, registered once at the pin
    * - ``fill_valid``
      - in
      - 1
@@ -396,7 +421,7 @@ its pin. All are on ``clk`` except the scan ports, which are used in mode ``shif
    * - ``fill_step``
      - in
      - 8
-     - s
+     - s modulo 256 (120 to 255 stand for s - 256)
    * - ``fill_bound``
      - in
      - 32
@@ -412,7 +437,7 @@ its pin. All are on ``clk`` except the scan ports, which are used in mode ``shif
    * - ``fill_free``
      - out
      - 1
-     - the filling buffer is empty, so the engine can take a new tile
+     - registered, the filling buffer is empty, so the engine can take a new tile
    * - ``result_valid``
      - out
      - 1
@@ -449,37 +474,76 @@ its pin. All are on ``clk`` except the scan ports, which are used in mode ``shif
 Fill
 ----
 
+Edges below are counted at the engine's own port registers.
+
 * A beat with ``fill_valid`` high writes its four words into the filling buffer, beat k holding points 8k to 8k + 7.
+  A beat registered at edge A is written to the SRAM at edge A + 1.
 * ``fill_first`` counts only with ``fill_valid``. It starts the fill at beat 0 and takes the tile number and
   parameters, which the engine holds until the tile is compressed. It does so also in the middle of a fill, which
   drops the partial tile. This is how the cluster restarts a tile after a framing error.
 * A fill is complete after 256 beats.
-* ``fill_free`` is high while no beat of a tile has been written into the filling buffer. It falls at most 2 edges
-  after the engine registers ``fill_first``, and rises when the buffers swap.
-* The buffers swap when the loop has finished the compressing buffer's tile (last write-back done) and the filling
-  buffer holds a complete tile. Compression of the new tile then starts.
-* Beats with ``fill_valid`` while no fill is open and ``fill_free`` is low are a protocol error and are ignored. A
-  ``fill_first`` while the filling buffer holds a complete tile is treated the same way. The cluster never sends
-  either.
+* ``fill_free`` is a register that is high while the filling buffer is empty. It falls 2 edges after the edge that
+  registers an accepted ``fill_first`` and rises 1 edge after the swap edge.
+* The buffers swap in the cycle in which the loop is idle (last write-back of the compressing tile done) and the
+  filling buffer is full. The first anchor of the new tile issues in the next cycle.
+* Beats while no fill is open are ignored, and so is a ``fill_first`` while the filling buffer holds a complete
+  tile. Both are protocol errors that the cluster never sends.
 
 Result
 ------
 
-* ``result_request`` is high while the engine holds at least one complete record (31 payload words, or the last
-  record of a tile) that has not been granted. An engine holds two record slots of 32 words, so the coder keeps
-  running while one record waits.
-* Let g be the edge at which the engine registers ``result_grant`` high. The engine sends the record's header and
-  payload words in order, one word at each edge after g at which its registered ``result_pause`` is low, starting
-  with the first such edge. ``result_valid`` is high in the cycle after each such edge and low in every other
-  cycle.
+``result_grant`` and ``result_pause`` are registered at the port.
+
+* ``result_request`` rises at the edge where a record closes (31 payload words, or the last record of a tile) and
+  stays high while a complete record waits that has not been granted. An engine holds two record slots of 31
+  payload words, so the coder keeps running while one record waits.
+* Let g be the edge at which the engine registers ``result_grant`` high. A send starts when the registered grant is
+  high and the head slot holds a complete record. The header and then the payload words leave one at each edge
+  after g at which the registered ``result_pause`` is low, the first at g + 1 at the earliest. ``result_valid`` is
+  high in the cycle after each such edge.
+* ``result_valid`` and ``result_data`` are zero while nothing is sent.
 * ``result_request`` for the granted record falls at edge g + 1. It stays high if another complete record waits.
+* A grant that finds no complete record, or arrives during a send, is ignored and flagged by an assertion.
 * The engine writes zero into header bits 47:40. The merger writes the engine index there.
 * The engine never requests again for a record already granted. The merger never grants an engine again before the
   last word of its current record has arrived, and it may grant another engine earlier.
 * ``result_pause`` reaches every engine on the same edge, so a granted engine and the engine still sending count the
-  same unpaused edges. The merger times each early grant in unpaused cycles so that the next header follows the last
-  word of the current record, and the two never overlap. The merger buffer (at least 4 words) takes the words that
-  are already in flight when it raises the pause.
+  same unpaused edges.
+
+The merger issues the next grant once the current header has arrived and the current record's remaining words fit
+the unpaused slots of the last four cycles. Records of at least 4 payload words then leave back to back, a record of
+L < 4 payload words leaves a gap of 4 - L cycles, and a second grant to the same engine leaves 4. The merger raises
+the pause when its buffer count, plus the word arriving, plus the unpaused slots of the last four cycles reaches 8.
+Up to 4 words arrive after the pause rises, and the buffer holds 8.
+
+Counted from the edge r at which an engine's ``result_request`` register rises, with the merger idle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Register
+     - Edge
+   * - merger request input
+     - r + 1
+   * - merger grant
+     - r + 2
+   * - engine grant register
+     - r + 3
+   * - header in the engine result register
+     - r + 4
+   * - column station
+     - r + 5
+   * - merger input
+     - r + 6
+   * - output register, lane 0
+     - r + 7
+   * - ``out_valid`` at the port with the header
+     - r + 10
+
+The header is thus at the port 6 edges after the engine result register and 3 edges after it reaches lane 0, because
+``out_valid`` waits for a full beat or the record end. ``tests/latency/run.sh`` measured these figures for every
+engine. The limit of 7 edges is met to the lane and not to ``out_valid`` at the port, which is open.
 
 Resets
 ======
@@ -495,13 +559,15 @@ together with the other.
    * - Reset
      - Effect
    * - ``rst_n``
-     - Clears the core: the input port, converter, dealer, shadow parameter set, stations, merger and, one station
-       register later, all engines on the same edge. Tiles in flight and their records are dropped. The tile count
-       restarts at 0. Every CSR value is kept. The core has no valid parameter set until the reload after the reset.
+     - Clears the core: the input port, converter, dealer, shadow parameter set, stations and merger from the 2nd
+       ``clk`` edge after ``rst_n`` falls, ``out_valid`` from the 3rd. The engines enter and leave reset 2 edges
+       after the cluster logic (station register and engine pin register), all on the same edge. Tiles in flight
+       and their records are dropped. The tile count restarts at 0, and beats are discarded until one with
+       ``in_first``. Every CSR value is kept. The core has no valid parameter set until the reload after the reset.
    * - ``csr_rst_n``
-     - Restores the register defaults (BOUND 1.0, STATUS 0, TILES 0), then reloads the core's shadow set with the
-       default. Tiles whose first beat is accepted before that reload completes use the old bound. The core keeps
-       running.
+     - Gates ``csr_ack`` low from the 2nd ``csr_clk`` edge after ``csr_rst_n`` falls and restores the register
+       defaults (BOUND 1.0, STATUS 0, TILES 0), then reloads the core's shadow set with the default. Tiles whose
+       first beat is accepted before that reload completes use the old bound. The core keeps running.
    * - both
      - Both of the above. One reload with the default bound runs after both have ended.
 
@@ -511,8 +577,8 @@ Minimum length
 The 40 ns are 4 ``csr_clk`` cycles and 32 ``clk`` cycles, and cover what each reset must clear:
 
 * The ``clk`` synchronizer asserts its output at most 3 edges after ``rst_n`` falls and releases it at most 3 edges
-  after ``rst_n`` rises, so the core is in reset for at least 29 cycles. The engines follow one edge later, and
-  every synchronous reset takes effect at its first edge.
+  after ``rst_n`` rises, so the core is in reset for at least 29 cycles. The engines follow 2 edges later (station
+  register and engine pin register), and every synchronous reset takes effect at its first edge.
 * The register port sees the core reset through its own synchronizer of ``rst_n``. Four ``csr_clk`` edges give at
   least one clean sample and one cycle of synchronized reset, which acknowledges a pending BOUND write and makes the
   port wait for the core's report before the reload.
@@ -532,19 +598,20 @@ Ports during and after a reset
      - During ``rst_n``
      - After ``rst_n``
    * - ``in_ready``
-     - low from at most 3 edges after ``rst_n`` falls. Beats taken at the edges before are dropped.
-     - low until the reload completes (within 64 ``csr_clk`` cycles), then as under Input stream. Beats are
-       discarded until one with ``in_first``.
+     - low from the 2nd edge after ``rst_n`` falls. Beats taken at the edges before are dropped.
+     - high 2 edges after the reloaded parameter set becomes valid, 36 edges after ``rst_n`` rises (57 at power-up),
+       then as under Input stream. Beats are discarded until one with ``in_first``, without setting the framing bit.
    * - ``out_*``
-     - ``out_valid`` low from at most 3 edges after ``rst_n`` falls, even on a beat not yet taken
+     - ``out_valid`` low from the 3rd edge after ``rst_n`` falls, even on a beat not yet taken
      - records only of tiles accepted after the reset. The first beat carries a header and ``out_first``.
    * - ``csr_*``
-     - accesses served. A BOUND write updates BOUND and is acknowledged at once.
+     - accesses served. A BOUND write updates BOUND and is acknowledged at once. The tiles after the reset must use
+       the written value, which the design does not yet do (``cluster_tb +test=core_reset`` fails), so this is open.
      - a BOUND write waits for the reload and then transfers as usual
    * - engine ports
-     - the engine acts on its registered ``rst_n``: ``fill_free`` high, ``result_request`` and ``result_valid`` low,
+     - the engine acts on its registered ``rst_n``: ``fill_free``, ``result_request`` and ``result_valid`` low,
        fill beats ignored
-     - a ``fill_first`` is taken at the first edge at which the registered ``rst_n`` is high
+     - ``fill_free`` rises one edge after the engine's internal reset ends
 
 .. list-table::
    :header-rows: 1
@@ -563,8 +630,9 @@ Ports during and after a reset
 
 Events and tiles near a CSR reset are counted as follows. After the reset, TILES counts at least every tile whose last
 record leaves more than 200 ns after ``csr_rst_n`` rises, and at most every tile whose last record leaves later than
-200 ns before ``csr_rst_n`` falls. STATUS follows the same rule for its events. A core reset can lose events and
-tiles from the 200 ns before ``rst_n`` falls, and never counts one twice.
+200 ns before ``csr_rst_n`` falls, so TILES and STATUS can include events from just before the reset. STATUS
+follows the same rule for its events. A core reset can lose events and tiles from the 200 ns before ``rst_n`` falls
+(about the last 100 ns as built), and never counts one twice.
 
 Where requests meet
 ===================
@@ -576,14 +644,16 @@ Where requests meet
    * - Case
      - Outcome
    * - fill write and write-back on one bank's write port in one cycle
-     - The fill wins. The write-back waits in the write queue and retires at the first cycle the port is free.
+     - The fill wins. The write-back waits in the write queue and retires at the first cycle the port is free. The
+       target then takes 14 to 16 cycles from issue to write-back instead of 12.
    * - fill and loop on one SRAM word
      - Cannot happen. The fill writes only the filling buffer and the loop uses only the compressing one.
    * - loop read and write-back of one SRAM word in one cycle
      - The read returns the old contents. Only the written half of the word changes.
    * - read of a word still in the write queue
      - Cannot happen within a pass, because no target reads another target of its pass. The next pass starts only
-       when the write queue is empty.
+       when every write-back of the pass is done. Pass 4x follows the anchors at once, because it reads only filled
+       points.
    * - two or more engines ready for the merger
      - Round-robin, starting from the engine after the last one granted (engine 0 first after a core reset).
    * - two or more free engines at a tile start
@@ -596,7 +666,8 @@ Where requests meet
    * - BOUND write during a reload
      - The write's transfer follows the reload, and the write is acknowledged when its own transfer completes.
    * - BOUND write during a core reset
-     - BOUND is updated and the write is acknowledged at once. The reload after the reset carries the new value.
+     - BOUND is updated and the write is acknowledged at once. The reload after the reset must carry the new value.
+       Open: as built the tiles after the reset still use the previous bound (``cluster_tb +test=core_reset``).
    * - core reset during a bound transfer
      - The core drops the division. The pending write is acknowledged at once, and the reload after the reset carries
        the current BOUND.
@@ -604,7 +675,8 @@ Where requests meet
      - The request falls and the core drops the division. After the reset the default bound is transferred, and tiles
        accepted before it completes keep the old bound.
    * - core reset during a CSR access
-     - The access completes. Reads are unaffected, and a BOUND write is handled as a write during a core reset.
+     - The access completes. Reads are unaffected, and a BOUND write is handled as a write during a core reset
+       (open, as above).
    * - clearing write and a new event on one STATUS bit
      - The bit stays set.
    * - ``in_first`` in the middle of a tile

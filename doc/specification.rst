@@ -26,9 +26,10 @@ The cluster is built in ASAP7 at 800 MHz on two levels. The engine is hardened o
      - two tile buffers in 16 SRAM banks, the prediction and quantization loop, the Golomb-Rice coder and the
        record buffer
 
-The parameter ``ENGINES`` on ``cluster`` sets the engine count. We plan 8, and 6 to 8 are accepted after the first
-synthesis. The size estimate is 24,000 cells an engine and 14,000 in the top, 206,000 in all, with 16 SRAM macros an
-engine (128 in all).
+The parameter ``ENGINES`` on ``cluster`` sets the engine count, and it is 8. The plan estimated 24,000 cells an
+engine and 14,000 in the top. As built the engine maps to about 35,000 cells and the top to 23,555, with 16 SRAM
+macros an engine (128 in all). Engine count and size, under Sizes and margins, gives the figures and why the count
+stays at 8.
 
 Everything seen at the ports and registers, including the record format bit by bit and the resets, is specified in
 *Dieppe-ICE interface*. This document covers the algorithm, the microarchitecture and the physical plan.
@@ -60,7 +61,7 @@ The bound B is a positive normal FP32 number. Every tile uses one parameter set 
      - -126 to 127
    * - s (step exponent)
      - e - 8
-     - -134 to 119
+     - -134 to 119, carried modulo 256 (8 bits)
    * - M
      - 2^23 + mantissa field of B
      - 2^23 to 2^24 - 1
@@ -73,6 +74,8 @@ The bound B is a positive normal FP32 number. Every tile uses one parameter set 
    * - R (reciprocal)
      - floor(2^36 / W) + 1
      - below 2^28, 28 bits
+
+Wherever s travels as 8 bits (``fill_step`` and the parameter word), the values 120 to 255 stand for s - 256.
 
 B / 2^s equals M / 2^15, so the shift gives E = floor(B / 2^s - 1/2) exactly. The step 2^s is at most 1/256 of
 the bound. Conversion rounds to the nearest step and costs up to 2^(s-1), and quantization costs up to E steps, so
@@ -113,18 +116,21 @@ Dealing
 -------
 
 At a tile's first beat the dealer gives the tile to a free engine, in round-robin order starting from the engine
-after the last one dealt. An engine is free when its ``fill_free`` (as seen through its column station) is high and
-it has not been dealt a tile since that ``fill_free`` was launched. The tile number, parameters and a ``fill_first``
-travel with the first beat. The fill path never stalls, so ``in_ready`` stays high within a tile.
+after the last one dealt. The order starts from engine ``ENGINES`` - 1 after a reset, so tile 0 goes to engine 0. An
+engine is free when its ``fill_free`` (as seen through its column station) is high and it has not been dealt a tile
+since that ``fill_free`` was launched. The tile number, parameters and a ``fill_first`` travel with the first beat.
+The fill path never stalls, so ``in_ready`` stays high within a tile. When no engine is free after beat 255,
+``in_ready`` rises 3 edges after the next ``fill_free`` rises.
 
 Engine buffers and fill
 -----------------------
 
 An engine holds two tile buffers in 16 banks of ``fakeregfile_128x64`` (128 words of 64 bits, one read and one
-write port). A word holds two points paired along x. One buffer fills while the other is compressed, and the buffers
-swap when the loop has written back the last point of the compressing tile and the filling buffer holds a complete
-tile. A fill beat is four words, written to four different banks of the filling buffer. The bank and address maps
-are given under Memories.
+write port). A word holds two points paired along x. One buffer fills while the other is compressed. The buffers
+swap in the first cycle in which the loop is idle (the last write-back of the compressing tile is done) and the
+filling buffer holds a complete tile, and the first anchor of the new tile issues in the next cycle. A fill beat is
+four words, written to four different banks of the filling buffer one edge after the engine registers it. The bank
+and address maps are given under Memories.
 
 Compression order
 -----------------
@@ -246,28 +252,33 @@ entries:
 Sixteen ones therefore always start an escape. The tile bit stream is the four anchors (32 bits each), then blocks
 0 to 63, then zeros up to a 64-bit boundary, packed MSB first. A tile's payload is a parameter word followed by the
 bit stream words. The largest tile is 100,540 bits (every entry escaped), which gives 1,572 payload words in 51
-records. The coder holds two block buffers of 32 entries, one filling and one packing, because a block's k is known
-only when the block is complete.
+records. A block's k is known only when the block is complete, so the coder holds two blocks' worth of entries, one
+block filling while an earlier one packs. The two block buffers are built as one ring of 64 entries with a queue of
+up to 4 closed blocks.
 
 Records and merger
 ------------------
 
 A tile's payload is cut into records of 31 words, and the last record holds the rest. Each record is sent behind one
 header word that gives its tile number, engine, record index within the tile, last flag and length. An engine holds
-two record slots of 32 words and requests the merger when one holds a complete record.
+two record slots of 31 payload words in flip-flops, makes the header as the record leaves, and requests the merger
+when a slot holds a complete record.
 
 Each column station multiplexes its two engines onto one 64-bit column link, since only one engine sends at a time.
 The merger at the east end grants one engine at a time for one whole record, round-robin among the requesters. It
-knows each record's length from its header and issues the next grant before the current record ends, so that records
-leave back to back. Words go straight into their lane of the output register, the merger writes the engine index into
+knows each record's length from its header and issues the next grant once the current header has arrived and its
+remaining words fit the unpaused slots of the last four cycles. Records of at least 4 payload words therefore leave
+back to back. A record of L < 4 payload words leaves a gap of 4 - L cycles, and a second grant to the same engine
+leaves a gap of 4. Words go straight into their lane of the output register, the merger writes the engine index into
 the header, and every record starts in lane 0 of a new beat. When the output cannot take words the merger raises
-``result_pause`` to all engines, and a buffer of 8 words at the merger holds the words still in flight. Records of
-different tiles interleave in any order, and the records of one tile leave in order.
+``result_pause`` to all engines. Up to 4 words still arrive after the pause rises, and the merger's buffer of 8 words
+holds them. Records of different tiles interleave in any order, and the records of one tile leave in order.
 
 Engine pipeline
 ===============
 
-The loop from neighbor read to write-back has twelve stages and issues one point a cycle.
+The loop has twelve stages and issues one point a cycle. A target takes 12 cycles from the issue register to the
+edge that writes it back, or 14 to 16 when fill writes hold its bank's write port.
 
 .. list-table::
    :header-rows: 1
@@ -317,15 +328,17 @@ The anchors take the first four issue slots of a tile and go to the coder as raw
 
 The issue stage stalls in three cases:
 
-* At a pass change it waits until the pipeline and the write queue are empty, because the next pass reads the
-  points that this one writes back. No forwarding is needed within a pass.
-* It stalls when the write queue could overflow.
-* It stalls while the coder's ``coder_ready`` is low. The coder accepts every item already in flight, up to 16
-  after ``coder_ready`` falls.
+* At a pass change it waits until every write-back of the pass is done, because the next pass reads the points
+  that this one writes back. No forwarding is needed within a pass. The change from the anchors to pass 4x does not
+  wait, because pass 4x reads only filled points.
+* It holds one credit for each target in flight until that target's write-back is done, and stalls at 12 credits.
+* It stalls while the coder's ``coder_ready`` is low. ``coder_ready`` falls when 44 of the 64 ring entries are in
+  use, and the 19 items that can still be in flight after that fit in the ring.
 
-Fill writes have priority at a bank's write port. A write-back that loses waits in the write queue, whose entries
-each retire at the first cycle that their bank's write port is free, several banks in the same cycle. Each bank's
-read and write clocks are gated by their own clock gates with the bank's read and write enables.
+Fill writes have priority at a bank's write port. A write-back goes straight to its bank when the write port is
+free and otherwise joins the write queue, which has 11 entries and a head register (12 places, matching the credits).
+Queued entries retire at the first cycle that their bank's write port is free, several banks in the same cycle. Each
+bank's read and write clocks are gated by their own clock gates with the bank's read and write enables.
 
 Memories
 ========
@@ -413,9 +426,10 @@ Floorplan
 Cluster
 -------
 
-The cluster die is about 560 x 290 um. Engines N0 to N3 are placed in R0 north of a west-east spine, and S0 to S3 in
-MX south of it, so every engine's port edge faces the spine. Neighbors in a row are 12 um apart, the channel limit of
-the specification. The spine is a region of the top, not a channel between partitions.
+Engines N0 to N3 (generate blocks ``engine_n0`` to ``engine_n3``, engines 0, 2, 4 and 6) are placed in R0 north
+of a west-east spine, and S0 to S3 (``engine_s0`` to ``engine_s3``, engines 1, 3, 5 and 7) in MX south of it, so every
+engine's port edge faces the spine. The engine itself is the instance ``partition`` inside each block. The spine is a
+region of the top, not a channel between partitions. The die as placed by ``make cluster-place`` is 560.0 x 391.8 um.
 
 .. list-table::
    :header-rows: 1
@@ -423,16 +437,26 @@ the specification. The spine is a region of the top, not a channel between parti
 
    * - Dimension
      - Derivation
-   * - width 560 um
-     - 4 x 128 + 3 x 12 = 548 um of engines and channels, plus 6 um at each side
-   * - height 290 um
-     - 2 x 116 um of engines plus a 44 um spine, plus 7 um at each side
-   * - spine 44 um
+   * - width 560.0 um
+     - 4 x 128 + 3 x 11.968 = 547.9 um of engines and channels, plus about 6 um at each side
+   * - height 391.8 um
+     - 2 x 167.2 um of engines plus a 44.48 um spine, plus about 6.5 um at each side
+   * - channel 11.968 um
+     - under the specification's channel limit of 12 um
+   * - spine 44.48 um
      - see below
 
-Column station c serves N_c and S_c (engine indices 2c and 2c + 1) and sits in the spine between them. The input
-register and converter are at the west end of the spine and the merger at the east end. The top's own logic, about
-14,000 cells, fills a small part of the spine's 24,600 um2.
+The plan gave a die about twice as wide as tall (560 x 290 um with 128 x 116 um engines). The taller engine makes the
+placed die about 1.43 times as wide as tall. A wider and shorter engine of about 154 x 137 um would give a die of about
+650 x 340 um and restore the ratio. It is proposed and not built, and the outline ratio stays open.
+
+The cluster run places the engine as a 128 x 167.2 um block, while the engine run places it in a 128 x 178 um die.
+The two outlines must agree before the cluster is built again, and this is open as well.
+
+Column station c (``station_0`` to ``station_3``) serves N_c and S_c (engine indices 2c and 2c + 1) and sits in the
+spine between them. The input register and converter are at the west end of the spine and the merger at the east
+end. The top's own logic is 23,555 cells at synthesis and 23,419 placed standard cells, of which 4,324 are scan
+flip-flops (``make cluster-place``), against 14,000 cells in the plan.
 
 The busiest cut of the spine lies just west of the last station, where the whole fill broadcast still runs east and
 three column links run toward the merger.
@@ -461,6 +485,29 @@ near 60% of the spine's horizontal capacity because the station registers, the r
 the clock trunk take tracks too, which gives 26 / 0.6 = 43 um, rounded to 44 um. A repeated M4 or M6 line of 480 um
 takes about 300 ps at the slow corner, so every spine hop fits in one 1.25 ns cycle.
 
+Global routing of the placed cluster (``make cluster-place``) has no overflow. Its busiest spine cut is at
+x = 420 um, just west of the last station as planned:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cut at x = 420 um
+     - M2
+     - M4
+     - M6
+   * - horizontal tracks
+     - 1,235
+     - 926
+     - 695
+   * - nets crossing (all layers)
+     - 582
+     -
+     -
+
+The 582 nets use about 20% of the 2,856 tracks, close to the 564 wires counted above. The same run gives a setup WNS
+of +168.6 ps at SS after placement and a hold WNS of +9.7 ps at FF before the clock tree.
+
 Ports of the cluster follow the data flow: the input stream on the west edge at the spine, the output stream on the
 east edge at the spine, and ``clk`` (at the middle), the resets, the register port and scan on the south edge.
 The control pins of both streams sit at the spine, with the data pins around them.
@@ -468,11 +515,32 @@ The control pins of both streams sit at the spine, with the data pins around the
 Engine
 ------
 
-The engine's trial outline is 128 x 116 um, to be set at RTL freeze for the utilization target. All ports lie on the
-spine-facing edge (south in R0), about 430 signal pins on 128 um, and every port is registered within 10 um of its
-pin. The 16 macros (8.36 x 33.6 um, pins on the west edge on M4) stand in two rows of eight along the edge away from
-the spine. They are placed as facing pairs, MY then R0, so that the two macros of a pair turn their pins toward a
-shared pin channel. The logic lies between the macro rows and the port band.
+The plan's trial outline was 128 x 116 um for 24,000 cells. The engine has about 35,000 cells mapped, so the
+outline as placed by ``make engine-place`` is a 128 x 178 um die with a core of 125.8 x 165 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Engine after global placement (``make engine-place``)
+     - Value
+   * - die
+     - 128 x 178 um
+   * - core
+     - 125.8 x 165 um
+   * - cells, with scan
+     - 44,485
+   * - placed utilization
+     - 54.8%
+   * - threshold voltage mix (LVT, RVT, SLVT)
+     - 37.1%, 48.7%, 14.1%
+   * - setup WNS at SS, ideal clocks
+     - +51.5 ps
+
+All ports lie on the spine-facing edge (south in R0), about 430 signal pins on 128 um, and every port is registered
+within 10 um of its pin. The 16 macros (8.36 x 33.6 um, pins on the west edge on M4) stand in two rows of eight
+along the edge away from the spine. They are placed as facing pairs, MY then R0, so that the two macros of a pair
+turn their pins toward a shared pin channel. The logic lies between the macro rows and the port band.
 
 Partitions route M1 to M6 and the top M1 to M7. M8 and M9 carry power.
 
@@ -498,6 +566,8 @@ Clocking
 
 The modes are ``func`` and ``shift``, each with its own constraints at each level. Clock gates are ICGx1 cells behind
 a wrapper with SE tied to ``scan_en``. They gate pipeline groups, the coder and each bank's read and write clocks.
+
+The insertion and skew figures below are budgets. They are measured only once the clock trees are built.
 
 The ``clk`` trunk runs from the south pin to the spine, along the spine to the four column taps, and into each
 engine's ``clk`` pin. The insertion budget at the slow corner is:
@@ -534,11 +604,12 @@ checks them.
 Resets
 ======
 
-``rst_n`` resets the core (``clk``) and ``csr_rst_n`` the register port (``csr_clk``). Both edges of each reset
-are synchronized by a two-flip-flop synchronizer, so that every flip-flop and ``in_ready`` change on one clock edge.
+``rst_n`` resets the core (``clk``) and ``csr_rst_n`` the register port (``csr_clk``). Both edges of each reset are
+synchronized by a two-flip-flop synchronizer, so that every flip-flop and ``in_ready`` change on one clock edge.
 Every other flip-flop resets synchronously, because the ASAP7 scan flip-flops have no asynchronous reset. The core
-reset reaches the engines one station register later, all engines on the same edge. What each reset does, its
-minimum length and the behavior of each port are given in *Dieppe-ICE interface*.
+reset passes a station register and then a register at each engine's ``rst_n`` pin, whose inverse is the engine's
+internal reset. Every engine therefore leaves reset 2 edges after the cluster logic, all on the same edge. What each
+reset does, its minimum length and the behavior of each port are given in *Dieppe-ICE interface*.
 
 Scan
 ====
@@ -556,9 +627,9 @@ cluster has an M8 and M9 mesh over the whole die that drops through M7 to the en
 straps over the spine.
 
 The static drop limit of 3% a rail is shared between the levels, since their drops add: 0.5% in the engine and 2.5%
-in the top. Each SRAM is taken at 1.5 mW, so an engine's 16 macros draw 24 mW, which is 1.6 W/mm2 over the engine and
-2.8 W/mm2 over the macro bands (128 x 67.2 um). The top grid therefore has its M8 and M9 straps widened over the
-macro bands, and the drop is read over the bands rather than as a die average.
+in the top. Each SRAM is taken at 1.5 mW, so an engine's 16 macros draw 24 mW, which is 1.1 W/mm2 over the
+128 x 178 um engine and 2.8 W/mm2 over the macro bands (128 x 67.2 um). The top grid therefore has its M8 and M9
+straps widened over the macro bands, and the drop is read over the bands rather than as a die average.
 
 The package assumption is a VDD and a VSS bump every 50 um, each modeled as its pad footprint, with several source
 points on the M9 straps under the pad. We do not model a bump as a single point, because that puts its whole
@@ -568,8 +639,9 @@ Utilization
 ===========
 
 Partition utilization is the area of standard cells (taps included, fill and decap excluded) plus macros, over the
-core area, measured on the final routed partition. The target is 54%. In the trial outline the macros alone take
-4,494 um2 of 14,848 um2, so the outline is set at RTL freeze as (macro area + cell area) / 0.54.
+core area, measured on the final routed partition. The target is 54%. The macros take 4,494 um2, and the outline
+is set as (macro area + cell area) / 0.54. In the placed core of 125.8 x 165 um (20,757 um2) the macros take 21.7%,
+and the placed utilization is 54.8% (``make engine-place``). The routed figure is not measured yet.
 
 Sizes and margins
 =================
@@ -691,7 +763,26 @@ issue column counts issue cycles, and the drain column the cycles from a pass's 
 
 The model gives a tile period of 2,151 cycles (2,148 with no fill) and a tile time of 2,183 (2,180), with a coder
 tail of 44 cycles. The write queue holds at most 3 entries and never overflows, 57 write-backs lose their port to the
-fill in the worst phase, and a queue of 8 entries gives the same figures.
+fill in the worst phase, and a queue of 8 entries gives the same figures. The built queue has 12 places.
+
+The RTL is slower than the model by 13 cycles and stays within the requirement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Figure
+     - Cycles
+     - Run
+   * - tile period, swap to swap
+     - 2,164
+     - ``engine_tb +test=workload``
+   * - compression start to the last payload word at the engine port
+     - 2,199 to 2,238
+     - ``engine_tb +test=workload``
+   * - tile period, cycle model
+     - 2,151
+     - ``python3 model/cycle_model.py``
 
 Latency
 -------
@@ -700,32 +791,49 @@ A path's latency is the number of ``clk`` edges that capture its data, from the 
 the register at its end. Every engine's paths cross the same register stages, one station hop each way, so the
 latencies are equal for every engine.
 
+On the east side two ends are counted. A word reaches its lane of the output register first, but ``out_valid`` rises
+only when the beat is full (4 words) or the record ends, so a header is seen at the port 3 edges after it reaches
+lane 0.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 56 16
+   :widths: 26 50 12 12
 
    * - Path
      - Capturing edges
-     - Edges
+     - To the lane
+     - To ``out_valid``
    * - west port to buffer write
      - input register, conversion 1, conversion 2, column station, engine fill register, SRAM write
      - 6
+     -
    * - engine to east port
      - column station, merger input, output register lane (from the engine's result register)
      - 3
+     - 6
    * - record request to first word at the east port
      - merger request input, merger grant register, engine grant port register, engine result register (header),
        column station, merger input, output register lane 0 (from the engine's ``result_request`` register)
      - 7
+     - 10
+   * - loop, issue register to write-back
+     - the twelve stages of the engine pipeline, without fill blocking
+     - 12
+     -
 
-Each path is at most 7, the limit of the specification. The record request figure holds with the merger idle and
-``out_ready`` high. While records flow, the next grant is issued early and the request latency is hidden.
+``tests/latency/run.sh`` measured every figure in the table, equal for all eight engines, and
+``cluster_tb +test=latency`` passed. The limit of the specification is 7 edges a path. The west path and the engine
+to east port path meet it also when counted to ``out_valid``. The record request path meets it only to the lane and
+takes 10 edges to ``out_valid``, so it stays open. The latency check holds this path only to equality across the
+engines. The request figure holds with the merger idle and ``out_ready`` high. While records flow, the next grant is
+issued early and the request latency is hidden.
 
 Throughput
 ----------
 
 The cluster sustains 8 x 2,048 / T samples a cycle for a tile period of T cycles. At the required 2,300 cycles this
-is 7.12, and at the cycle model's 2,151 it is 7.62.
+is 7.12, at the cycle model's 2,151 it is 7.62, and at the measured 2,164 it is 7.57. ``cluster_tb +test=workload``
+measured 7.568 samples a cycle over 32 tiles at a compression ratio of 11.4 (2.8 bits a sample).
 
 The output carries at most one 64-bit word a cycle, because the merger passes one record at a time over one column
 link. At 7 samples a cycle a tile has 2,048 / 7 = 292.6 word cycles. We count every overhead at its worst, including
@@ -759,7 +867,37 @@ the padded lanes of each record's last beat:
      - 17,441 bits
 
 This is 8.5 bits a sample (8.53 a coded point), the output-limited rate. A workload whose codes average more than
-this runs at fewer than 7 samples a cycle, limited by the output.
+this runs at fewer than 7 samples a cycle, limited by the output. ``cluster_tb +test=lowratio`` measured 4.15 samples
+a cycle at 15 bits a sample, with the link carrying 0.977 words a cycle.
+
+Engine count and size
+---------------------
+
+The plan estimated 24,000 cells an engine. Synthesis maps the engine to about 35,000 cells (9,358 flip-flops,
+174 clock gates and 16 macros), and ``make engine-place`` places 44,485 cells with scan. This is why the engine
+outline grew from 128 x 116 um to 128 x 178 um.
+
+A smaller engine count would save area, but the rate of 7 samples a cycle is a requirement while the cell count was
+only an estimate. With the measured tile period of 2,164 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``ENGINES``
+     - Samples a cycle
+     - Against 7
+   * - 6
+     - 6 x 2,048 / 2,164 = 5.68
+     - short
+   * - 7
+     - 7 x 2,048 / 2,164 = 6.62
+     - short
+   * - 8
+     - 8 x 2,048 / 2,164 = 7.57
+     - met
+
+``ENGINES`` therefore stays 8, and the engine size above the estimate is listed as open.
 
 Open deviation
 ==============
@@ -769,3 +907,15 @@ because the 16 banks hold exactly the two tile buffers and the top has no SRAM, 
 its end. A tile longer than one record therefore continues in further records, each length-headed and carrying its
 tile number and record index, and records of different tiles interleave. The requirement's contiguous length-headed
 tile record is not met as written, and this stays an open deviation.
+
+Open items
+==========
+
+The following differ from the plan or from a limit and are not yet resolved:
+
+* The engine has about 35,000 cells against the 24,000 estimate (Engine count and size).
+* The cluster die is about 1.43 times as wide as tall instead of about twice. The wider engine of about
+  154 x 137 um that would restore the ratio is not built (Floorplan).
+* The engine outline in the cluster run (128 x 167.2 um) differs from the engine run (128 x 178 um).
+* The record request path takes 10 edges to ``out_valid`` at the east port (Latency).
+* Insertion delay, skew, hold buffers and IR drop are not measured until the clock trees and routing are built.
