@@ -65,6 +65,10 @@ module bound_crossing (
     // A transfer starts after every BOUND write, after the register port's own reset (pending
     // resets high) and whenever the core has no valid set. Only a transfer that started after
     // the newest write reports loaded.
+    // No transfer starts while the core is seen in reset, and one in flight is withdrawn, so
+    // the reload after a core reset always takes its held copy after the writes that were
+    // acknowledged during the reset. The core discards a withdrawn request, since it falls
+    // well before the divider ends.
     typedef enum logic [1:0] {
         IDLE,
         REQUEST,
@@ -81,7 +85,7 @@ module bound_crossing (
 
     assign pending_now = pending | load;
     assign waiting_now = load_waiting | load;
-    assign start = (state == IDLE) & (pending_now | ~params_valid_sync) & ~acknowledge_sync;
+    assign start = (state == IDLE) & ~core_in_reset & (pending_now | ~params_valid_sync) & ~acknowledge_sync;
 
     always_ff @(posedge csr_clk) begin
         if (csr_reset) begin
@@ -110,6 +114,11 @@ module bound_crossing (
                 if (state == REQUEST && acknowledge_sync) begin
                     request <= 1'b0;
                     loaded <= carries_load & ~load;
+                    state <= RELEASE;
+                end else if (state == REQUEST && core_in_reset) begin
+                    request <= 1'b0;
+                    pending <= 1'b1;
+                    load_waiting <= waiting_now | carries_load;
                     state <= RELEASE;
                 end else if (state == RELEASE && !acknowledge_sync) begin
                     state <= IDLE;
