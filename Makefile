@@ -1,0 +1,92 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := engine-place
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD_DIR = build
+
+# KIT SETTINGS
+# Yosys maps every flip-flop to DFFHQx4, which has no scan twin. The platform sets DONT_USE_CELLS
+# after the design's settings, so the list goes on the command line of every ORFS call.
+ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# A stage is redone when the content of its inputs, these settings or the tools change.
+TOOL_VERSIONS = $(shell openroad -version 2>&1 | head -1) $(shell yosys -V)
+STAGE_SETTINGS = $(FLOW_HOME) $(ASAP7_DONT_USE) $(TOOL_VERSIONS)
+STAGE = STAGE_SETTINGS='$(STAGE_SETTINGS)' flow/common/stage.sh
+
+# ENGINE
+ENGINE_DIR = $(BUILD_DIR)/engine
+ENGINE_RESULTS = $(ENGINE_DIR)/results
+ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/common/orfs.mk \
+	DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
+	WORK_HOME=$(CURDIR)/$(ENGINE_DIR) \
+	RESULTS_DIR=$(CURDIR)/$(ENGINE_RESULTS) \
+	LOG_DIR=$(CURDIR)/$(ENGINE_DIR)/logs \
+	REPORTS_DIR=$(CURDIR)/$(ENGINE_DIR)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(ENGINE_DIR)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(ASAP7_DONT_USE)'
+
+ENGINE_RTL = $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/common/*.sv))
+ENGINE_SETTINGS = flow/engine/config.mk constraints/engine_flow.sdc constraints/engine_budget.tcl
+ENGINE_FLOORPLAN_SCRIPTS = flow/engine/pins.tcl flow/engine/macros.tcl flow/engine/port_registers.tcl \
+	flow/engine/pdn.tcl flow/common/ports.tcl
+ENGINE_PLACE_SCRIPTS = flow/engine/scan_stitch.tcl flow/common/scan.tcl flow/common/connect_supplies.tcl
+
+.PHONY: engine-synth engine-floorplan engine-place engine-abstract engine-congestion engine-picture check-floorplan
+
+engine-synth:
+	$(STAGE) engine-synth $(ENGINE_DIR)/synth.stamp $(ENGINE_RESULTS)/1_synth.odb \
+		$(ENGINE_RTL) $(ENGINE_SETTINGS) flow/engine/scan_swap.tcl flow/common/scan.tcl -- \
+		$(ENGINE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+engine-floorplan: engine-synth
+	$(STAGE) engine-floorplan $(ENGINE_DIR)/floorplan.stamp $(ENGINE_RESULTS)/2_floorplan.odb \
+		$(ENGINE_DIR)/synth.stamp $(ENGINE_SETTINGS) $(ENGINE_FLOORPLAN_SCRIPTS) -- \
+		$(ENGINE_ORFS) do-floorplan
+	$(ENGINE_ORFS) do-stage-checks CHECK_STAGE=floorplan CHECK_ODB=$(CURDIR)/$(ENGINE_RESULTS)/2_floorplan.odb
+
+engine-place: engine-floorplan
+	$(STAGE) engine-place $(ENGINE_DIR)/place.stamp $(ENGINE_RESULTS)/3_place.odb \
+		$(ENGINE_DIR)/floorplan.stamp $(ENGINE_SETTINGS) $(ENGINE_PLACE_SCRIPTS) -- \
+		$(ENGINE_ORFS) do-place
+	$(ENGINE_ORFS) do-stage-checks CHECK_STAGE=place CHECK_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb
+	$(ENGINE_ORFS) do-place-report REPORT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb
+
+# The views are written from the flow SDC without its drivers, because write_timing_model counts the
+# clock port's driver into every arc. Each corner has a session of its own, so that neither view takes
+# the other's clock-to-output.
+engine-abstract: engine-place
+	$(STAGE) engine-abstract $(ENGINE_DIR)/abstract.stamp $(ENGINE_DIR)/abstract/engine_fast.lib \
+		$(ENGINE_DIR)/place.stamp $(ENGINE_SETTINGS) flow/common/abstract.tcl -- \
+		$(MAKE) --no-print-directory do-engine-abstract
+
+.PHONY: do-engine-abstract
+do-engine-abstract:
+	mkdir -p $(ENGINE_DIR)/abstract
+	grep -v set_driving_cell constraints/engine_flow.sdc > $(ENGINE_DIR)/abstract/engine_abstract.sdc
+	$(ENGINE_ORFS) do-abstract CORNERS=slow ABSTRACT_DIR=$(CURDIR)/$(ENGINE_DIR)/abstract \
+		ABSTRACT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb
+	$(ENGINE_ORFS) do-abstract CORNERS=fast ABSTRACT_DIR=$(CURDIR)/$(ENGINE_DIR)/abstract \
+		ABSTRACT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb
+
+engine-congestion: engine-place
+	$(ENGINE_ORFS) do-congestion REPORT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb
+
+engine-picture: engine-place
+	QT_QPA_PLATFORM=offscreen $(ENGINE_ORFS) do-picture PICTURE_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb \
+		PICTURE_FILE=$(CURDIR)/$(ENGINE_DIR)/engine_place.png
+
+# FLOORPLAN AND SCAN CHECK
+CHECK_ODB ?= $(ENGINE_RESULTS)/3_place.odb
+CHECK_CONFIG ?= flow/engine/config.mk
+CHECK_TARGETS ?= flow/engine/targets.tcl
+
+check-floorplan:
+	$(ENGINE_ORFS) do-check-floorplan CHECK_ODB=$(abspath $(CHECK_ODB)) \
+		CHECK_CONFIG=$(abspath $(CHECK_CONFIG)) CHECK_TARGETS=$(abspath $(CHECK_TARGETS))
+
+# CLUSTER
+-include flow/cluster/cluster.mk

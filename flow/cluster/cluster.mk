@@ -1,0 +1,57 @@
+# CLUSTER
+# ORFS runs from the project root, so that the SDC finds the engine budget. The engine views come
+# from engine-abstract, which is skipped when ENGINE_VIEWS points elsewhere.
+ENGINE_ABSTRACT_DIR = $(CURDIR)/$(BUILD_DIR)/engine/abstract
+ENGINE_VIEWS ?= $(ENGINE_ABSTRACT_DIR)
+CLUSTER_ENGINE = $(if $(filter $(ENGINE_ABSTRACT_DIR),$(ENGINE_VIEWS)),engine-abstract)
+CLUSTER_DIR = $(BUILD_DIR)/cluster
+CLUSTER_RESULTS = $(CLUSTER_DIR)/results
+CLUSTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/common/orfs.mk -f flow/cluster/orfs.mk \
+	DESIGN_CONFIG=$(CURDIR)/flow/cluster/config.mk \
+	WORK_HOME=$(CURDIR)/$(CLUSTER_DIR) \
+	RESULTS_DIR=$(CURDIR)/$(CLUSTER_RESULTS) \
+	LOG_DIR=$(CURDIR)/$(CLUSTER_DIR)/logs \
+	REPORTS_DIR=$(CURDIR)/$(CLUSTER_DIR)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(CLUSTER_DIR)/objects \
+	ENGINE_VIEWS=$(ENGINE_VIEWS) \
+	CLUSTER_PICTURE_DIR=$(CURDIR)/$(CLUSTER_DIR) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(ASAP7_DONT_USE)'
+
+CLUSTER_VIEWS = $(ENGINE_VIEWS)/engine.lef $(ENGINE_VIEWS)/engine_slow.lib $(ENGINE_VIEWS)/engine_fast.lib
+CLUSTER_RTL = $(sort $(wildcard rtl/cluster/*.sv)) $(sort $(wildcard rtl/common/*.sv))
+CLUSTER_SETTINGS = flow/cluster/config.mk flow/cluster/outline.tcl flow/cluster/cluster_flow.sdc \
+	constraints/cluster_func.sdc constraints/engine_budget.tcl $(CLUSTER_VIEWS)
+CLUSTER_FLOORPLAN_SCRIPTS = flow/cluster/pins.tcl flow/cluster/engines.tcl flow/cluster/pdn.tcl
+CLUSTER_PLACE_SCRIPTS = flow/cluster/regions.tcl flow/cluster/scan_stitch.tcl flow/cluster/synchronizers.tcl flow/common/scan.tcl
+
+.PHONY: cluster-views cluster-synth cluster-floorplan cluster-place cluster-place-report
+
+cluster-views: $(CLUSTER_ENGINE)
+	@for view in $(CLUSTER_VIEWS); do \
+	  test -s $$view || { echo "cluster: $$view is missing, run make engine-abstract" >&2; exit 1; }; \
+	done
+
+cluster-synth: cluster-views
+	$(STAGE) cluster-synth $(CLUSTER_DIR)/synth.stamp $(CLUSTER_RESULTS)/1_synth.odb \
+		$(CLUSTER_RTL) $(CLUSTER_SETTINGS) flow/cluster/scan_swap.tcl flow/cluster/synchronizers.tcl -- \
+		$(CLUSTER_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+cluster-floorplan: cluster-synth
+	$(STAGE) cluster-floorplan $(CLUSTER_DIR)/floorplan.stamp $(CLUSTER_RESULTS)/2_floorplan.odb \
+		$(CLUSTER_DIR)/synth.stamp $(CLUSTER_SETTINGS) $(CLUSTER_FLOORPLAN_SCRIPTS) -- \
+		$(CLUSTER_ORFS) do-floorplan
+
+cluster-place: cluster-floorplan
+	$(STAGE) cluster-place $(CLUSTER_DIR)/place.stamp $(CLUSTER_RESULTS)/3_place.odb \
+		$(CLUSTER_DIR)/floorplan.stamp $(CLUSTER_SETTINGS) $(CLUSTER_PLACE_SCRIPTS) -- \
+		$(CLUSTER_ORFS) do-place
+	$(MAKE) --no-print-directory cluster-place-report
+
+# Timing at the slow corner after global placement and after legalization, the routing demand across
+# the spine, and pictures of the placed cluster.
+cluster-place-report:
+	$(CLUSTER_ORFS) do-cluster-place-report > $(CLUSTER_DIR)/place_report.log 2>&1 \
+		|| { tail -40 $(CLUSTER_DIR)/place_report.log; exit 1; }
+	sed -n '/^CLUSTER PLACEMENT REPORT/,$$p' $(CLUSTER_DIR)/place_report.log > $(CLUSTER_DIR)/place_report.txt
+	grep -q '^END OF REPORT' $(CLUSTER_DIR)/place_report.txt
