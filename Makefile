@@ -88,5 +88,10 @@ check-floorplan:
 	$(ENGINE_ORFS) do-check-floorplan CHECK_ODB=$(abspath $(CHECK_ODB)) \
 		CHECK_CONFIG=$(abspath $(CHECK_CONFIG)) CHECK_TARGETS=$(abspath $(CHECK_TARGETS))
 
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
 # CLUSTER
 -include flow/cluster/cluster.mk

@@ -52,8 +52,9 @@ step engine-floorplan-targets make --no-print-directory check-floorplan NUM_CORE
 step engine-early signoff_step build/ci/engine-early signoff/engine.toml --early build/engine/results/3_place.odb
 
 # CLUSTER CONSTRAINTS ON ITS NETLIST
+step engine-abstract make --no-print-directory engine-abstract NUM_CORES="$cores"
 step cluster-synth make --no-print-directory cluster-synth NUM_CORES="$cores"
-step cluster-early signoff_step build/ci/cluster-early signoff/cluster.toml --early build/cluster/results/1_synth.v
+step cluster-early signoff_step build/ci/cluster-early signoff/cluster.toml --early build/cluster/results/1_2_yosys.v
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
