@@ -13,7 +13,7 @@ ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # A stage is redone when the content of its inputs, these settings or the tools change.
 TOOL_VERSIONS = $(shell openroad -version 2>&1 | head -1) $(shell yosys -V)
-STAGE_SETTINGS = $(FLOW_HOME) $(ASAP7_DONT_USE) $(TOOL_VERSIONS)
+STAGE_SETTINGS = $(FLOW_HOME) $(ASAP7_DONT_USE) $(TOOL_VERSIONS) threads=$(NUM_CORES)
 STAGE = STAGE_SETTINGS='$(STAGE_SETTINGS)' flow/common/stage.sh
 
 # ENGINE

@@ -50,9 +50,9 @@ still open.
        mid-traffic, every cycle of a crossing, random start state, an access in the first cycle after the reset),
        and ``+test=csr`` (BOUND written at 96 of the 256 beat positions, every beat of the first and last eight and
        every third between)
-     - open: ``core_reset`` fails, because a BOUND write during a core reset is acknowledged but the tiles after the
-       reset use the previous bound. ``csr``, ``csr_reset`` and ``both_resets`` passed. ``csr`` does not cover all
-       256 beat positions.
+     - passed (``core_reset``, ``csr``, ``csr_reset``, ``both_resets``). ``core_reset`` first failed, because a reload
+       started during the core reset carried the bound from before a write acknowledged in the reset. ``csr`` covers
+       96 of the 256 beat positions, so that part stays open.
    * - 4
      - A core reset at beat 100, with the source carrying on, made the cluster take beat 100 as beat 0 and split
        every later tile. ``in_ready`` from a synchronously reset register also took one beat at the first reset edge.
@@ -60,7 +60,7 @@ still open.
      - ``in_first`` marks each tile's first beat. After a reset the dealer discards beats until ``in_first``, and
        broken framing sets a sticky status bit. ``in_ready`` is gated by the synchronized reset.
      - ``cluster_tb +test=core_reset`` (reset at several beat positions), ``cluster_tb +test=framing``
-     - open: ``core_reset`` fails on the bound of row 3. ``framing`` passed.
+     - passed (``core_reset``, ``framing``)
    * - 5
      - Two engines compressing at once cannot both send whole length-headed tile records. The length is known only
        at a tile's end, the 16 banks hold exactly the two tile buffers and the top has no SRAM.
@@ -156,7 +156,7 @@ still open.
      - ``out_first`` is high on every beat that carries a header, and a receiver drops an unfinished record when it
        sees ``out_first``.
      - ``cluster_tb +test=core_reset``, with the bench's record parser running across the reset
-     - open: ``core_reset`` fails on the bound of row 3
+     - passed (``core_reset``)
    * - 16
      - ``rst_n`` falling just before a ``clk`` edge let the synchronizer output fall at once into the synchronous
        resets and ``in_ready``, inside their setup window. Some flip-flops reset a cycle late, so a half-reset merger
@@ -168,7 +168,7 @@ still open.
        treated the same way.
      - ``signoff run`` crossings and slack at both levels, ``cluster_tb +test=core_reset`` with ``rst_n`` at random
        phases, and the four-state reset simulation (``tests/reset_x/run.sh``)
-     - open: ``core_reset`` fails on the bound of row 3, and slack is signed off only after the clock tree and
+     - open: ``core_reset`` and ``tests/reset_x/run.sh`` passed, and slack is signed off only after the clock tree and
        routing milestone
    * - 17
      - Engine A had two words left and engine B was granted early when ``out_ready`` fell. With the pause to all

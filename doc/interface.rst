@@ -605,8 +605,8 @@ Ports during and after a reset
      - ``out_valid`` low from the 3rd edge after ``rst_n`` falls, even on a beat not yet taken
      - records only of tiles accepted after the reset. The first beat carries a header and ``out_first``.
    * - ``csr_*``
-     - accesses served. A BOUND write updates BOUND and is acknowledged at once. The tiles after the reset must use
-       the written value, which the design does not yet do (``cluster_tb +test=core_reset`` fails), so this is open.
+     - accesses served. A BOUND write updates BOUND and is acknowledged at once, and the tiles after the reset use the
+       written value. No bound transfer starts while the core is seen in reset, and one still waiting is withdrawn.
      - a BOUND write waits for the reload and then transfers as usual
    * - engine ports
      - the engine acts on its registered ``rst_n``: ``fill_free``, ``result_request`` and ``result_valid`` low,
@@ -666,8 +666,8 @@ Where requests meet
    * - BOUND write during a reload
      - The write's transfer follows the reload, and the write is acknowledged when its own transfer completes.
    * - BOUND write during a core reset
-     - BOUND is updated and the write is acknowledged at once. The reload after the reset must carry the new value.
-       Open: as built the tiles after the reset still use the previous bound (``cluster_tb +test=core_reset``).
+     - BOUND is updated and the write is acknowledged at once. The reload starts only after the reset is seen to end,
+       so it carries the new value.
    * - core reset during a bound transfer
      - The core drops the division. The pending write is acknowledged at once, and the reload after the reset carries
        the current BOUND.
@@ -675,8 +675,7 @@ Where requests meet
      - The request falls and the core drops the division. After the reset the default bound is transferred, and tiles
        accepted before it completes keep the old bound.
    * - core reset during a CSR access
-     - The access completes. Reads are unaffected, and a BOUND write is handled as a write during a core reset
-       (open, as above).
+     - The access completes. Reads are unaffected, and a BOUND write is handled as a write during a core reset.
    * - clearing write and a new event on one STATUS bit
      - The bit stays set.
    * - ``in_first`` in the middle of a tile

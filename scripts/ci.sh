@@ -4,6 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores=${CI_CORES:-8}
+
+# The flow runs at the thread count of the recorded runs, since placement differs between thread counts.
+flow_cores=4
 passed=0
 failed=0
 failures=()
@@ -47,13 +50,13 @@ step latency env BUILD_DIR=build/ci/latency tests/latency/run.sh
 step reset-x env BUILD_DIR=build/ci/reset_x tests/reset_x/run.sh
 
 # ENGINE THROUGH GLOBAL PLACEMENT
-step engine-place make --no-print-directory engine-place NUM_CORES="$cores"
-step engine-floorplan-targets make --no-print-directory check-floorplan NUM_CORES="$cores"
+step engine-place make --no-print-directory engine-place NUM_CORES="$flow_cores"
+step engine-floorplan-targets make --no-print-directory check-floorplan NUM_CORES="$flow_cores"
 step engine-early signoff_step build/ci/engine-early signoff/engine.toml --early build/engine/results/3_place.odb
 
 # CLUSTER CONSTRAINTS ON ITS NETLIST
-step engine-abstract make --no-print-directory engine-abstract NUM_CORES="$cores"
-step cluster-synth make --no-print-directory cluster-synth NUM_CORES="$cores"
+step engine-abstract make --no-print-directory engine-abstract NUM_CORES="$flow_cores"
+step cluster-synth make --no-print-directory cluster-synth NUM_CORES="$flow_cores"
 step cluster-early signoff_step build/ci/cluster-early signoff/cluster.toml --early build/cluster/results/1_2_yosys.v
 
 echo

@@ -1,8 +1,9 @@
 # FLIP-FLOP SWAP
 
 # Every plain flip-flop becomes the scan flip-flop, with the same clock, data and output nets and its
-# scan enable on the enable port. Any other kind of flip-flop or latch has no scan twin and stops the flow.
-proc scan_swap_flops {plain_pattern scan_cell enable_port} {
+# scan enable on the enable port. Any other kind of flip-flop or latch has no scan twin and stops the
+# flow. Instances named by the keep patterns (synchronizers) stay as they are and join no chain.
+proc scan_swap_flops {plain_pattern scan_cell enable_port {keep {}}} {
   set block [ord::get_db_block]
   set scan_master [[ord::get_db] findMaster $scan_cell]
   if {$scan_master eq "NULL"} {
@@ -18,7 +19,15 @@ proc scan_swap_flops {plain_pattern scan_cell enable_port} {
   set kept 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[string match $plain_pattern $master_name]} {
+    set kept_by_name 0
+    foreach pattern $keep {
+      if {[string match $pattern [$inst getName]]} {
+        set kept_by_name 1
+      }
+    }
+    if {$kept_by_name} {
+      incr kept
+    } elseif {[string match $plain_pattern $master_name]} {
       set name [$inst getName]
       set nets {}
       foreach pin {CLK D QN} {
@@ -39,7 +48,7 @@ proc scan_swap_flops {plain_pattern scan_cell enable_port} {
       error "[$inst getName] is a $master_name, which has no scan twin"
     }
   }
-  puts "Scan swap: $swapped flip-flops to $scan_cell, $kept scan flip-flops already there"
+  puts "Scan swap: $swapped flip-flops to $scan_cell, $kept left as they were"
   return $swapped
 }
 

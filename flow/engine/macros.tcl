@@ -51,14 +51,18 @@ for {set row 0} {$row < $rows} {incr row} {
 # PIN CHANNELS
 # About 590 nets of four SRAMs run through each channel and leave it at its south end, where the
 # routing demand peaks. Soft blockages hold global placement to half density in the channels and at
-# their mouths, and leave detailed placement and repair free to use them.
+# their mouths, and leave detailed placement and repair free to use them. create_blockage makes a hard
+# blockage whenever it is given a density, which detailed placement treats as full, so odb sets them up.
 set mouth_depth 10.0
 set mouth_overhang 4.0
 set south_edge [expr {$core_north - $rows * $height}]
 for {set pair 0} {$pair < $pairs_per_row} {incr pair} {
   set west [expr {$core_west + $pair * (2 * $width + $channel) + $width}]
   set east [expr {$west + $channel}]
-  create_blockage -region [list $west $south_edge $east $core_north] -max_density 50 -soft
-  create_blockage -region [list [expr {$west - $mouth_overhang}] [expr {$south_edge - $mouth_depth}] \
-    [expr {$east + $mouth_overhang}] $south_edge] -max_density 50 -soft
+  foreach box [list [list $west $south_edge $east $core_north] \
+    [list [expr {$west - $mouth_overhang}] [expr {$south_edge - $mouth_depth}] [expr {$east + $mouth_overhang}] $south_edge]] {
+    set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
+    $blockage setSoft
+    $blockage setMaxDensity 50
+  }
 }
