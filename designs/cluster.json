@@ -93,8 +93,7 @@
   "flow": {
     "config": "flow/cluster/config.mk",
     "sdc": [
-      "constraints/cluster_func.sdc",
-      "constraints/cluster_shift.sdc"
+      "flow/cluster/cluster_flow.sdc"
     ]
   },
   "goal": {

@@ -62,8 +62,7 @@
   "flow": {
     "config": "flow/engine/config.mk",
     "sdc": [
-      "constraints/engine_func.sdc",
-      "constraints/engine_shift.sdc"
+      "constraints/engine_flow.sdc"
     ]
   },
   "goal": {

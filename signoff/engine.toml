@@ -9,6 +9,15 @@ sdc = ["constraints/engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/engine_shift.sdc"]
 
+# The engine's port budgets, from the engine budget file: inputs arrive from one hop of the spine after a
+# station or merger register, and outputs reach one.
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.41]
+output_ns = [-0.025, 0.39]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
