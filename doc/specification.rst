@@ -918,4 +918,8 @@ The following differ from the plan or from a limit and are not yet resolved:
   154 x 137 um that would restore the ratio is not built (Floorplan).
 * The engine outline in the cluster run (128 x 167.2 um) differs from the engine run (128 x 178 um).
 * The record request path takes 10 edges to ``out_valid`` at the east port (Latency).
+* On the RTL as Yosys reads it, the bound half of each tile's parameter word leaves the cluster as zero
+  (``cluster_tb +test=workload`` fails in the mutant check of ``signoff run``). The bound reaches the column link
+  intact, so the fault lies in the merger, most likely at its output lanes. The cluster's mutants cannot run until it
+  is fixed.
 * Insertion delay, skew, hold buffers and IR drop are not measured until the clock trees and routing are built.

@@ -42,7 +42,7 @@ levels placed.
 
 Open:
 - A tile longer than one record continues in further records, so the requirement's contiguous length-headed tile
-  record is not met as written (see *Dieppe-ICE specification*, section Records).
+  record is not met as written (see *Dieppe-ICE specification*, section Records and merger).
 - The engine maps to about 35,000 cells against the 24,000-cell estimate (43,790 after placement with scan), and the
   top to 23,400 against 14,000. ENGINES stays 8, because six or seven engines cannot sustain 7 samples a cycle
   (runs/records/first-synthesis.rst).
@@ -50,8 +50,13 @@ Open:
   rather than about twice. The cluster was placed on the 128 x 167.2 um outline of run e01 and must be derived again.
 - Global routing of the engine overflows by 11 at the mouths of the SRAM pin channels (run e03).
 - The record request reaches out_valid at the east port 10 edges after it is raised (7 to the output lane).
-- The bench's bound-write test covers 96 of the 256 beat positions. Five engine mutants survive (the bar is met), and
-  the cluster's mutants, coverage and gate-level runs have not been run.
+- The bench's bound-write test covers 96 of the 256 beat positions. Five engine mutants survive (the bar is met).
+- The cluster's mutants cannot run yet: on the RTL as Yosys reads it, `cluster_tb +test=workload` fails because the
+  bound half of each tile's parameter word leaves the output register as zero. The bound reaches the column link
+  intact, so the fault lies after it, most likely in the merger's output lanes (a variable part-select,
+  `64*lane +: 64`); this is not yet proven. The synthesized cluster netlist is suspect until this is fixed, and the
+  cluster's coverage and gate-level runs have not been run.
+- The two benches share their decoder code by copy, not by a common file.
 - Clock trees, routing, GDS, the full sign-off run, flat timing, coverage, the scan shift simulation and the
   insertion, skew and hold-buffer figures are not done yet.
 
