@@ -71,6 +71,8 @@ do-engine-abstract:
 		ABSTRACT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb
 	$(ENGINE_ORFS) do-abstract CORNERS=fast ABSTRACT_DIR=$(CURDIR)/$(ENGINE_DIR)/abstract \
 		ABSTRACT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb
+	$(ENGINE_ORFS) do-abstract CORNERS=typical ABSTRACT_DIR=$(CURDIR)/$(ENGINE_DIR)/abstract \
+		ABSTRACT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb
 
 engine-congestion: engine-place
 	$(ENGINE_ORFS) do-congestion REPORT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb

@@ -20,6 +20,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 # Synthesis maps at the slow corner. The first Vt gives the flip-flops and clock buffers. The coder's
