@@ -71,7 +71,8 @@ The test command, which CI runs, is:
 
 It runs the model self-tests, `signoff run` with `--only lock,design,bench` on both levels (with mutants on the
 engine), the project's latency and reset checks, the engine through global placement with its floorplan and scan
-target check, and `signoff run --early` on both levels.
+target check, and `signoff run --early` on both levels. On a clean clone it took about 36 minutes, 20 of them in
+the engine's synthesis and placement at four threads, and ended with `12 passed, 0 failed`.
 
 Other targets: `make engine-place`, `make engine-abstract`, `make cluster-place`, `make check-floorplan`.
 Build outputs go to `build/`.
