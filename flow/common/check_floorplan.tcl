@@ -44,27 +44,29 @@ proc layer_number {name} {
 }
 
 # SETTINGS
-# Every line of the settings file must be a comment, an assignment or a continuation of one.
+# Every line of the settings files must be a comment, an include, an assignment or a continuation of one.
 set settings {}
-set continued 0
-set file [open $::env(CHECK_CONFIG)]
-set number 0
-while {[gets $file line] >= 0} {
-  incr number
-  set text [string trim $line]
-  if {$continued} {
-    set continued [string match {*\\} $text]
-    continue
+foreach path $::env(CHECK_CONFIG) {
+  set continued 0
+  set file [open $path]
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    set text [string trim $line]
+    if {$continued} {
+      set continued [string match {*\\} $text]
+      continue
+    }
+    if {$text eq "" || [string index $text 0] eq "#" || [string match "include *" $text]} continue
+    if {[regexp {^(export\s+)?([A-Z0-9_]+)\s*(:|\?|\+)?=\s*(.*)$} $text -> export name kind value]} {
+      dict set settings $name [string trim $value " \\"]
+      set continued [string match {*\\} $text]
+    } else {
+      fail "$path:$number is not an assignment: $text"
+    }
   }
-  if {$text eq "" || [string index $text 0] eq "#"} continue
-  if {[regexp {^(export\s+)?([A-Z0-9_]+)\s*(:|\?|\+)?=\s*(.*)$} $text -> export name kind value]} {
-    dict set settings $name [string trim $value " \\"]
-    set continued [string match {*\\} $text]
-  } else {
-    fail "$::env(CHECK_CONFIG):$number is not an assignment: $text"
-  }
+  close $file
 }
-close $file
 foreach name {MAX_ROUTING_LAYER DIE_AREA} {
   if {![dict exists $settings $name]} {
     fail "$name is not set in $::env(CHECK_CONFIG)"

@@ -34,26 +34,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 export SYNTH_MEMORY_MAX_BITS = 16384
 export POST_SYNTH_TCL = $(ENGINE_FLOW_DIR)/scan_swap.tcl
 
-# FLOORPLAN
-# Trial outline. The core is held to whole rows and sites, and its height leaves about 8% of cell
-# area for the clock tree and hold repair on top of the placed netlist, to end near 54%.
-export DIE_AREA = 0 0 128 178.0
-export CORE_AREA = 1.08 1.08 126.90 176.85
-export FOOTPRINT_TCL = $(ENGINE_FLOW_DIR)/pins.tcl
-export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 1.0
-export POST_TAPCELL_TCL = $(ENGINE_FLOW_DIR)/port_registers.tcl
-export PDN_TCL = $(ENGINE_FLOW_DIR)/pdn.tcl
-
-# PLACEMENT
-export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
-
-# ROUTING
+# ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+
+# STAGES
+# Each stage's settings stand in a file of their own, so that a change redoes only that stage and later ones.
+include $(ENGINE_FLOW_DIR)/floorplan.mk
+include $(ENGINE_FLOW_DIR)/place.mk
+include $(ENGINE_FLOW_DIR)/clock.mk
+include $(ENGINE_FLOW_DIR)/route.mk

@@ -6,10 +6,10 @@ source $::env(COMMON_FLOW_DIR)/ports.tcl
 # merger at its east end, so the fill group is west of the clock and the result group east of it.
 # Each group is a start (um), a pitch (um) and its ports in order.
 set port_groups {
-  {6.0  0.144 {fill_valid fill_first fill_tile fill_step fill_bound fill_width fill_reciprocal fill_data fill_free}}
-  {62.5 1.5   {rst_n clk scan_en}}
-  {70.0 0.288 {result_grant result_pause result_request result_valid result_data}}
-  {94.0 0.96  {scan_in scan_out}}
+  {22.0 0.144 {fill_valid fill_first fill_tile fill_step fill_bound fill_width fill_reciprocal fill_data fill_free}}
+  {78.5 1.5   {rst_n clk scan_en}}
+  {86.0 0.288 {result_grant result_pause result_request result_valid result_data}}
+  {110.0 0.96 {scan_in scan_out}}
 }
 
 # PLACEMENT
