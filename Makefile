@@ -44,35 +44,65 @@ engine-synth:
 
 engine-floorplan: engine-synth
 	$(STAGE) engine-floorplan $(ENGINE_DIR)/floorplan.stamp $(ENGINE_RESULTS)/2_floorplan.odb \
-		$(ENGINE_DIR)/synth.stamp $(ENGINE_SETTINGS) $(ENGINE_FLOORPLAN_SCRIPTS) -- \
+		$(ENGINE_DIR)/synth.stamp $(ENGINE_SETTINGS) flow/engine/floorplan.mk $(ENGINE_FLOORPLAN_SCRIPTS) -- \
 		$(ENGINE_ORFS) do-floorplan
 	$(ENGINE_ORFS) do-stage-checks CHECK_STAGE=floorplan CHECK_ODB=$(CURDIR)/$(ENGINE_RESULTS)/2_floorplan.odb
 
 engine-place: engine-floorplan
 	$(STAGE) engine-place $(ENGINE_DIR)/place.stamp $(ENGINE_RESULTS)/3_place.odb \
-		$(ENGINE_DIR)/floorplan.stamp $(ENGINE_SETTINGS) $(ENGINE_PLACE_SCRIPTS) -- \
+		$(ENGINE_DIR)/floorplan.stamp $(ENGINE_SETTINGS) flow/engine/place.mk $(ENGINE_PLACE_SCRIPTS) -- \
 		$(ENGINE_ORFS) do-place
 	$(ENGINE_ORFS) do-stage-checks CHECK_STAGE=place CHECK_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb
 	$(ENGINE_ORFS) do-place-report REPORT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb
 
+ENGINE_CLOCK_SCRIPTS = flow/engine/clock.mk flow/engine/clock_pre.tcl flow/engine/clock_post.tcl flow/common/clock_procs.tcl \
+	flow/engine/sram_clock.tcl
+ENGINE_ROUTE_SCRIPTS = flow/engine/route.mk
+
+.PHONY: engine-cts engine-grt engine-route engine-final
+
+engine-cts: engine-place
+	$(STAGE) engine-cts $(ENGINE_DIR)/cts.stamp $(ENGINE_RESULTS)/4_cts.odb \
+		$(ENGINE_DIR)/place.stamp $(ENGINE_SETTINGS) $(ENGINE_CLOCK_SCRIPTS) -- \
+		$(ENGINE_ORFS) do-cts
+	$(ENGINE_ORFS) do-stage-checks CHECK_STAGE=cts CHECK_ODB=$(CURDIR)/$(ENGINE_RESULTS)/4_cts.odb
+
+engine-grt: engine-cts
+	$(STAGE) engine-grt $(ENGINE_DIR)/grt.stamp $(ENGINE_RESULTS)/5_1_grt.odb \
+		$(ENGINE_DIR)/cts.stamp $(ENGINE_SETTINGS) $(ENGINE_ROUTE_SCRIPTS) -- \
+		$(ENGINE_ORFS) do-5_1_grt
+
+engine-route: engine-grt
+	$(STAGE) engine-route $(ENGINE_DIR)/route.stamp $(ENGINE_RESULTS)/5_route.odb \
+		$(ENGINE_DIR)/grt.stamp $(ENGINE_SETTINGS) $(ENGINE_ROUTE_SCRIPTS) -- \
+		$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+engine-final: engine-route
+	$(STAGE) engine-final $(ENGINE_DIR)/final.stamp $(ENGINE_RESULTS)/6_final.gds \
+		$(ENGINE_DIR)/route.stamp $(ENGINE_SETTINGS) -- \
+		$(ENGINE_ORFS) do-finish do-gds
+
 # The views are written from the flow SDC without its drivers, because write_timing_model counts the
 # clock port's driver into every arc. Each corner has a session of its own, so that neither view takes
 # the other's clock-to-output.
-engine-abstract: engine-place
+# The hand-off views come from the routed engine. CI builds them from the placed engine, so that the
+# cluster's constraints can be checked on its netlist without routing.
+ENGINE_ABSTRACT_SOURCE ?= 6_final
+ENGINE_ABSTRACT_STAGE = $(if $(filter 6_final,$(ENGINE_ABSTRACT_SOURCE)),final,place)
+
+engine-abstract: engine-$(ENGINE_ABSTRACT_STAGE)
 	$(STAGE) engine-abstract $(ENGINE_DIR)/abstract.stamp $(ENGINE_DIR)/abstract/engine_fast.lib \
-		$(ENGINE_DIR)/place.stamp $(ENGINE_SETTINGS) flow/common/abstract.tcl -- \
+		$(ENGINE_DIR)/$(ENGINE_ABSTRACT_STAGE).stamp $(ENGINE_SETTINGS) flow/common/abstract.tcl -- \
 		$(MAKE) --no-print-directory do-engine-abstract
 
 .PHONY: do-engine-abstract
 do-engine-abstract:
 	mkdir -p $(ENGINE_DIR)/abstract
 	grep -v set_driving_cell constraints/engine_flow.sdc > $(ENGINE_DIR)/abstract/engine_abstract.sdc
-	$(ENGINE_ORFS) do-abstract CORNERS=slow ABSTRACT_DIR=$(CURDIR)/$(ENGINE_DIR)/abstract \
-		ABSTRACT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb
-	$(ENGINE_ORFS) do-abstract CORNERS=fast ABSTRACT_DIR=$(CURDIR)/$(ENGINE_DIR)/abstract \
-		ABSTRACT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb
-	$(ENGINE_ORFS) do-abstract CORNERS=typical ABSTRACT_DIR=$(CURDIR)/$(ENGINE_DIR)/abstract \
-		ABSTRACT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb
+	for corner in slow fast typical; do \
+	  $(ENGINE_ORFS) do-abstract CORNERS=$$corner ABSTRACT_DIR=$(CURDIR)/$(ENGINE_DIR)/abstract \
+	    ABSTRACT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).odb || exit 1; \
+	done
 
 engine-congestion: engine-place
 	$(ENGINE_ORFS) do-congestion REPORT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb
@@ -83,17 +113,23 @@ engine-picture: engine-place
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_ODB ?= $(ENGINE_RESULTS)/3_place.odb
-CHECK_CONFIG ?= flow/engine/config.mk
+CHECK_CONFIG ?= flow/engine/config.mk flow/engine/floorplan.mk
 CHECK_TARGETS ?= flow/engine/targets.tcl
 
 check-floorplan:
 	$(ENGINE_ORFS) do-check-floorplan CHECK_ODB=$(abspath $(CHECK_ODB)) \
-		CHECK_CONFIG=$(abspath $(CHECK_CONFIG)) CHECK_TARGETS=$(abspath $(CHECK_TARGETS))
+		CHECK_CONFIG='$(abspath $(CHECK_CONFIG))' CHECK_TARGETS=$(abspath $(CHECK_TARGETS))
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF
+# Both levels from their sources to GDS, signoff on each and the project's own checks. Hours, not CI.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
 
 # CLUSTER
 -include flow/cluster/cluster.mk

@@ -5,10 +5,11 @@ set clk_uncertainty_setup 40
 set clk_uncertainty_hold 10
 
 # ENGINE CLOCK INSERTION
-# The top's trunk takes up to 300 ps to each engine clk pin, which leaves 250 ps of the 600 ps limit
-# for the engine's own tree. The target sits below the limit to leave room for the clock gates.
-set engine_insertion_limit 250
-set engine_insertion_target 220           ;# flip-flops, at SS
+# Every gated branch of the engine passes a root tree, an ICGx1 and a tree of its own below it, which
+# comes to about 300 ps at SS. The top's trunk takes up to 250 ps to each engine clk pin, so the two
+# stay under the 600 ps limit with 50 ps for the spread of the engine's own flip-flops.
+set engine_insertion_limit 330
+set engine_insertion_target 300           ;# mean over the flip-flops, at SS
 
 # The SRAM clock pins are clocked ahead of the flip-flops, because each engine has 2,304 SRAM inputs
 # with 50 ps of hold (55 ps with the derate of a typical-only view) that would otherwise need buffers.

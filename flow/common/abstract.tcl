@@ -2,15 +2,30 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ABSTRACT_ODB)
-read_sdc $::env(ABSTRACT_DIR)/engine_abstract.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
 # CLOCK
-# The tree is not built yet, so the ideal clock carries the engine's insertion target, which the top's
-# trial then finds in every arc of the view.
+# Once the tree is built the views carry it, with extracted parasitics where the engine is routed.
+# On the placed engine, which CI uses, the ideal clock carries the engine's insertion target instead,
+# so that the top finds it in every arc of the view.
 source constraints/engine_budget.tcl
-set_clock_latency $engine_insertion_target [get_clocks clk]
+set tree_built [expr {![string match *3_place.odb $::env(ABSTRACT_ODB)]}]
+set spef [file rootname $::env(ABSTRACT_ODB)].spef
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(ABSTRACT_DIR)/engine_abstract.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+if {!$tree_built} {
+  set_clock_latency $engine_insertion_target [get_clocks clk]
+}
 
 # VIEWS
 set corner [lindex $::env(CORNERS) 0]

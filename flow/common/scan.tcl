@@ -196,6 +196,30 @@ proc scan_port_term {name} {
 # Stitches every scan flip-flop into chains on IN_PORT[i] and OUT_PORT[i], in place. The scan cell has
 # only QN, so each hop inverts. A chain with an odd count of flip-flops ends in an inverter, so that every
 # chain passes its input unchanged to its output. Each port gets a buffer of its own.
+# Flip-flops behind one clock gate share a subtree once the tree is built, while neighbours behind
+# different gates can stand 70 ps apart and need hold buffers on every shift path between them. A strip
+# is therefore walked one gated clock at a time, the groups in order of their mean height.
+proc scan_walk_groups {flops band} {
+  set groups [dict create]
+  foreach flop $flops {
+    set net [[$flop findITerm CLK] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $flop
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set sum 0
+    foreach flop $members {
+      incr sum [lindex [scan_center $flop] 1]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend order {*}[scan_walk [lindex $item 1] $band]
+  }
+  return $order
+}
+
 proc scan_stitch_chains {scan_pattern count in_port out_port buffer_cell inverter_cell report_file} {
   set block [ord::get_db_block]
   set flops {}
@@ -234,7 +258,7 @@ proc scan_stitch_chains {scan_pattern count in_port out_port buffer_cell inverte
     foreach item [lrange $rest $from $to] {
       lappend strip [lindex $item 1]
     }
-    set order [concat [list $first($chain)] [scan_walk $strip $band] [list $last($chain)]]
+    set order [concat [list $first($chain)] [scan_walk_groups $strip $band] [list $last($chain)]]
 
     # Scan input and its buffer
     set in_net [$in_term($chain) getNet]

@@ -1,0 +1,16 @@
+# CLOCK TREE
+# The tree is built for the flip-flops alone, with the SRAM clock gates taken off it, and the SRAM
+# branch is added after it. Timing repair waits for the SDC's port budgets on the built tree.
+export ENGINE_FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(ENGINE_FLOW_DIR)/clock_pre.tcl
+export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# SLVT buffers and clusters of up to 80 sinks within 100 um keep the levels to a minimum. The 174
+# clock gates set the depth, since every gated branch has a gate and a tree of its own below it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 80 \
+                  -sink_clustering_max_diameter 100 -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# HOLD AND SETUP REPAIR
+# Hold inside the engine reads a few ps worse in flat timing than alone, so hold is repaired to 10 ps.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
