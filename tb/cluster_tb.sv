@@ -444,6 +444,7 @@ module cluster_tb;
         int enc_bits;
         bit entry_outlier [PREDICTED];
         longint entry_code [PREDICTED];
+        int entry_end [PREDICTED];                  // stream bits up to and including the entry
         int stat_rice;
         int stat_escapes;
         int stat_outliers;
@@ -526,6 +527,7 @@ module cluster_tb;
                         stat_escapes++;
                         if (k == 0 && entry_code[e] == 16) stat_k0_code16++;
                     end
+                    entry_end[e] = enc_bits;
                 end
             end
             enc_payload[0] = {bound, 8'(param_step), 14'd0, 10'(param_width)};
@@ -819,6 +821,57 @@ module cluster_tb;
                                       stat_k15_capped, stat_at_half);
         endfunction
 
+        // RECORD BOUNDARY TILE
+        // Entry 2040 is an escape that completes payload word 62, the first word of the third record, and
+        // the tile ends three bits later. With the output blocked that word stalls the packer while the next
+        // tile's first anchor waits in the coder. Block 0 holds two outliers whose quotient of 65535 steps
+        // up past the code limit, and escapes and codes of 1 in blocks 2 to 62 set the length.
+        localparam int BOUNDARY_ENTRY = 2040;
+        localparam int BOUNDARY_END = 3992;
+        localparam int BOUNDARY_WORDS = 64;
+
+        function automatic void boundary_place(int escapes, int ones);
+            clear_plan();
+            plan_offset[5] = CODE_LIMIT * param_width + 383;
+            plan_offset[9] = -(CODE_LIMIT * param_width + 383);
+            plan_q[BOUNDARY_ENTRY] = 8;
+            for (int i = 0; i < escapes; i++) begin
+                plan_q[32 * (2 + i / 3) + 3 + 10 * (i % 3)] = 8;
+            end
+            for (int i = 0; i < ones; i++) begin
+                plan_q[32 * (2 + i / 15) + 1 + 2 * (i % 15)] = -1;
+            end
+        endfunction
+
+        function automatic string boundary_tile(logic [31:0] bound);
+            int reach;
+            int escapes;
+            int ones;
+            void'(derive_parameters(bound));
+            for (int n = 0; n < POINTS; n++) tile_x[n] = 0;
+            escapes = 0;
+            ones = 0;
+            for (int attempt = 0; attempt < 4; attempt++) begin
+                boundary_place(escapes, ones);
+                synthesize(bound, 1);
+                encode_tile(bound);
+                reach = entry_end[BOUNDARY_ENTRY];
+                if (reach == BOUNDARY_END) break;
+                ones += (BOUNDARY_END - reach) % 48;
+                escapes += (BOUNDARY_END - reach) / 48;
+                if (ones >= 48) begin
+                    ones -= 48;
+                    escapes++;
+                end
+            end
+            if (reach != BOUNDARY_END || enc_words != BOUNDARY_WORDS || stat_reason[1] < 2
+                || entry_end[BOUNDARY_ENTRY] - entry_end[BOUNDARY_ENTRY - 1] != 49) begin
+                return $sformatf("boundary tile: entry %0d ends at bit %0d, %0d payload words, %0d outliers by code",
+                                 BOUNDARY_ENTRY, reach, enc_words, stat_reason[1]);
+            end
+            return "";
+        endfunction
+
         // Smooth field of a few plane waves, amplitude in steps of the bound.
         function automatic void smooth_tile(real amplitude, real noise, int seed);
             real phase [4];
@@ -846,6 +899,7 @@ module cluster_tb;
     localparam logic [31:0] BOUND_DEFAULT = 32'h3F800000;
     localparam real CROSSING_NS = 1000.0;       // status events and tile counts reach the register port within this
     localparam real RELOAD_NS = 480.0;          // the default bound is in use this long after a CSR reset ends
+    localparam real LOSS_NS = 200.0;            // a core reset may lose the status events of this long before it
     localparam int TILE_LIMIT = 640;
     localparam int SLOTS = 48;
     localparam int SOURCE_SLOTS = 24;
@@ -1166,6 +1220,9 @@ module cluster_tb;
         #(period_ns * 0.2);
         rst_n = 1'b0;
         core_fall_times.push_back($realtime);
+        for (int b = 0; b < 2; b++) begin
+            if ($realtime - status_event_time[b] < LOSS_NS) status_expected[b] = 0;
+        end
         epoch_switched = 0;
         if (verbose) $display("core reset from %.1f ns for %.1f ns", $realtime, length_ns);
         #(length_ns);
@@ -1615,6 +1672,14 @@ module cluster_tb;
         return store_source(-1, 100 + which);
     endfunction
 
+    function automatic int boundary_source(logic [31:0] bound);
+        string miss;
+        miss = codec.boundary_tile(bound);
+        if (miss != "") fail("directed", miss);
+        for (int n = 0; n < POINTS; n++) build_samples[n] = codec.exact_sample(codec.tile_x[n], codec.param_step);
+        return store_source(-1, 110);
+    endfunction
+
     // Extreme bounds: the smallest normal bound with subnormal samples, the largest with huge ones.
     function automatic int extreme_source(bit largest);
         logic [31:0] sample;
@@ -1938,15 +2003,13 @@ module cluster_tb;
             expect_register(4'h2, 32'h0, "STATUS after clearing bit 2");
         end
 
-        // Bound writes land before beats t, t+8, ... of tile t. Every beat of the first and last eight
-        // and every third beat between are covered, which keeps the run inside its time share.
+        // Bound writes land before beats t, t+8, ... of tile t, so the eight tiles cover every beat position.
         step = 0;
         for (int t = 0; t < 8; t++) begin
             int from;
             slot = smooth_source(BOUND_DEFAULT, 30.0, 0.3, t);
             from = 0;
             for (int position = t; position < 256; position += 8) begin
-                if (!(position < 8 || position >= 248 || position % 3 == 0)) continue;
                 if (position > from) push_job(slot, from, position - from, from == 0);
                 wait_source_idle();
                 write_until_acknowledged(good[step % 6]);
@@ -2050,6 +2113,22 @@ module cluster_tb;
         if (rst_n || bound_committed != bound) fail("core_reset", "a BOUND write in core reset was not acknowledged at once");
         wait (rst_n);
         push_job(smooth_source(bound, 30.0, 0.3, 9), 0, 256, 1);
+        wait_all_done(6000);
+
+        // a core reset in the middle of a bound transfer withdraws it, and the reload carries the written value
+        bound = 32'h3EBD70A4;
+        side_done = 0;
+        fork
+            begin
+                csr_write_register(4'h1, bound);
+                side_done = 1;
+            end
+        join_none
+        @(posedge csr_req);
+        repeat (4) @(negedge csr_clk);
+        core_reset_pulse(40.0);
+        wait (side_done);
+        push_job(smooth_source(bound, 30.0, 0.3, 11), 0, 256, 1);
         wait_all_done(6000);
 
         // a bound write starting with a short core reset
@@ -2227,17 +2306,40 @@ module cluster_tb;
         if (tile_engine[first + 11] != (tile_engine[first + 10] + 1) % engines) fail("framing", "dealing order lost after broken tiles");
         #(CROSSING_NS);
         read_status_and_check();
+
+        // a framing event followed by a core reset, in each clk cycle of a csr_clk period, so that the
+        // reset also withdraws the event handshake in the cycle after the register port first sees it
+        slot = smooth_source(BOUND_DEFAULT, 30.0, 0.3, 50);
+        for (int phase = 0; phase < 8; phase++) begin
+            push_job(slot, 0, 1, 1);
+            wait_source_idle();
+            first = tiles_accepted;
+            @(posedge csr_clk);
+            repeat (phase) @(negedge clk);
+            push_job(slot, 0, 1, 1);
+            while (tiles_accepted == first) @(negedge clk);
+            core_reset_pulse(40.0);
+        end
+        push_job(slot, 0, 256, 1);
+        wait_all_done(6000);
+        #(CROSSING_NS);
+        read_status_and_check();
         open_group("framing");
         open_group("status");
     endtask
 
     task automatic test_backpressure();
+        int slot;
         set_bound(32'h3EBD70A4);
         ready_mode = 2;
-        for (int t = 0; t < 18; t++) begin
+
+        // every engine's first tile ends just past a record boundary while the output is blocked
+        slot = boundary_source(32'h3EBD70A4);
+        for (int t = 0; t < engines; t++) push_job(slot, 0, 256, 1);
+        for (int t = engines; t < 18; t++) begin
             push_job(smooth_source(32'h3EBD70A4, (t % 3 == 0) ? 0.0 : 20.0, (t % 3 == 0) ? 1500.0 : 0.5, t), 0, 256, 1);
         end
-        repeat (3000) @(negedge clk);
+        repeat (5000) @(negedge clk);
         ready_mode = 1;
         ready_percent = 50;
         repeat (3000) @(negedge clk);

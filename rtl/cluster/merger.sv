@@ -212,6 +212,8 @@ module merger #(
     // OUTPUT REGISTER
     // Every record starts in lane 0. Writing lane 0 clears the other lanes, so a short last
     // beat leaves with zero padding.
+    // Each lane is written through a fixed part-select. Yosys writes a variable one on the left as
+    // an indexed select with a negative offset, and Verilator evaluates that select wrongly.
     logic        source_valid;
     logic [66:0] source;
     logic        take;
@@ -232,12 +234,15 @@ module merger #(
             tile_done <= 1'b0;
         end else begin
             if (take) begin
-                if (lane == 2'd0) begin
-                    out_data <= {192'd0, source[63:0]};
-                    out_first <= source[64];
-                end else begin
-                    out_data[64*lane +: 64] <= source[63:0];
-                end
+                case (lane)
+                    2'd0: begin
+                        out_data <= {192'd0, source[63:0]};
+                        out_first <= source[64];
+                    end
+                    2'd1: out_data[127:64] <= source[63:0];
+                    2'd2: out_data[191:128] <= source[63:0];
+                    default: out_data[255:192] <= source[63:0];
+                endcase
                 out_valid <= (lane == 2'd3) | source[65];
                 out_tile_end <= source[66];
                 if (lane == 2'd3 || source[65]) begin
