@@ -779,6 +779,29 @@ module engine_tb;
         fill_reciprocal = 28'(codec.random64());
     endfunction
 
+    function automatic void drive_beat(int slot, int beat, bit first);
+        fill_noise();
+        fill_valid = 1'b1;
+        fill_first = first;
+        for (int i = 0; i < 8; i++) fill_data[32 * i +: 32] = slot_points[slot][8 * beat + i];
+        if (fill_first) begin
+            void'(codec.derive_parameters(slot_bound[slot]));
+            fill_tile = slot_number[slot];
+            fill_step = 8'(codec.param_step);
+            fill_bound = slot_bound[slot];
+            fill_width = 10'(codec.param_width);
+            fill_reciprocal = 28'(codec.param_reciprocal);
+            fill_first_before = fill_first_edge;
+            fill_first_edge = edges;
+            fill_started = 1;
+        end
+        if (beat == 255) begin
+            fill_complete_edge = edges;
+            fills_waiting++;
+            expected.push_back(slot);
+        end
+    endfunction
+
     task automatic fill_beats(int slot, int first_beat, int count, bit with_first);
         for (int beat = first_beat; beat < first_beat + count; beat++) begin
             while (fill_gap_percent > 0 && codec.random_below(100) < fill_gap_percent) begin
@@ -786,26 +809,18 @@ module engine_tb;
                 fill_noise();
             end
             @(negedge clk);
-            fill_noise();
-            fill_valid = 1'b1;
-            fill_first = with_first && beat == first_beat;
-            for (int i = 0; i < 8; i++) fill_data[32 * i +: 32] = slot_points[slot][8 * beat + i];
-            if (fill_first) begin
-                void'(codec.derive_parameters(slot_bound[slot]));
-                fill_tile = slot_number[slot];
-                fill_step = 8'(codec.param_step);
-                fill_bound = slot_bound[slot];
-                fill_width = 10'(codec.param_width);
-                fill_reciprocal = 28'(codec.param_reciprocal);
-                fill_first_before = fill_first_edge;
-                fill_first_edge = edges;
-                fill_started = 1;
-            end
-            if (beat == 255) begin
-                fill_complete_edge = edges;
-                fills_waiting++;
-                expected.push_back(slot);
-            end
+            drive_beat(slot, beat, with_first && beat == first_beat);
+        end
+        @(negedge clk);
+        fill_noise();
+    endtask
+
+    // A first beat on every cycle keeps the fill on banks 0 to 3, so every write-back to those
+    // banks waits in the write queue until the burst ends and the queue reaches its credit limit.
+    task automatic restart_burst(int slot, int cycles);
+        repeat (cycles) begin
+            @(negedge clk);
+            drive_beat(slot, 0, 1);
         end
         @(negedge clk);
         fill_noise();
@@ -1274,8 +1289,12 @@ module engine_tb;
         end
         fill_beats(slot[3], 0, 256, 1);
 
-        // a whole tile waits behind the one in compression, then stray beats arrive
-        fill_tile_when_free(slot[4]);
+        // first beats on every cycle in the middle of a large pass, then a whole tile waits
+        // behind the one in compression and stray beats arrive
+        wait_free();
+        repeat (700) @(negedge clk);
+        restart_burst(slot[4], 300);
+        fill_beats(slot[4], 0, 256, 1);
         for (int i = 0; i < 40 && !fill_free; i++) begin
             @(negedge clk);
             fill_noise();
