@@ -7,8 +7,11 @@ export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT buffers and clusters of up to 80 sinks within 100 um keep the levels to a minimum. The 174
 # clock gates set the depth, since every gated branch has a gate and a tree of its own below it.
+# Each gated tree's root would get a double-spaced rule, and those 174 root nets crowded the same
+# horizontal tracks as the coder's registers, so the tree keeps the default rule.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 80 \
-                  -sink_clustering_max_diameter 100 -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+                  -sink_clustering_max_diameter 100 -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+                  -apply_ndr none
 
 # HOLD AND SETUP REPAIR
 # Hold inside the engine reads a few ps worse in flat timing than alone, so hold is repaired to 10 ps.
