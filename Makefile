@@ -35,7 +35,7 @@ ENGINE_FLOORPLAN_SCRIPTS = flow/engine/pins.tcl flow/engine/macros.tcl flow/engi
 	flow/engine/pdn.tcl flow/common/ports.tcl
 ENGINE_PLACE_SCRIPTS = flow/engine/scan_stitch.tcl flow/common/scan.tcl flow/common/connect_supplies.tcl
 
-.PHONY: engine-synth engine-floorplan engine-place engine-abstract engine-congestion engine-picture check-floorplan
+.PHONY: engine-synth engine-floorplan engine-place engine-abstract engine-congestion engine-picture cluster-picture check-floorplan
 
 engine-synth:
 	$(STAGE) engine-synth $(ENGINE_DIR)/synth.stamp $(ENGINE_RESULTS)/1_synth.odb \
@@ -107,9 +107,16 @@ do-engine-abstract:
 engine-congestion: engine-place
 	$(ENGINE_ORFS) do-congestion REPORT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb
 
-engine-picture: engine-place
-	QT_QPA_PLATFORM=offscreen $(ENGINE_ORFS) do-picture PICTURE_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb \
-		PICTURE_FILE=$(CURDIR)/$(ENGINE_DIR)/engine_place.png
+# Pictures of the routed engine, or of another stage by PICTURE_STAGE.
+PICTURE_STAGE ?= 6_final
+
+engine-picture:
+	QT_QPA_PLATFORM=offscreen $(ENGINE_ORFS) do-picture PICTURE_ODB=$(CURDIR)/$(ENGINE_RESULTS)/$(PICTURE_STAGE).odb \
+		PICTURE_FILE=$(CURDIR)/$(ENGINE_DIR)/engine_$(PICTURE_STAGE).png
+
+cluster-picture:
+	QT_QPA_PLATFORM=offscreen $(ENGINE_ORFS) do-picture PICTURE_ODB=$(CURDIR)/$(CLUSTER_RESULTS)/$(PICTURE_STAGE).odb \
+		PICTURE_FILE=$(CURDIR)/$(CLUSTER_DIR)/cluster_$(PICTURE_STAGE).png
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_ODB ?= $(ENGINE_RESULTS)/3_place.odb

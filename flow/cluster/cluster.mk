@@ -55,3 +55,36 @@ cluster-place-report:
 		|| { tail -40 $(CLUSTER_DIR)/place_report.log; exit 1; }
 	sed -n '/^CLUSTER PLACEMENT REPORT/,$$p' $(CLUSTER_DIR)/place_report.log > $(CLUSTER_DIR)/place_report.txt
 	grep -q '^END OF REPORT' $(CLUSTER_DIR)/place_report.txt
+
+CLUSTER_CLOCK_SCRIPTS = flow/cluster/clock.mk flow/cluster/clock_pre.tcl flow/cluster/clock_post.tcl \
+	flow/cluster/trunk.tcl flow/cluster/balance.tcl flow/common/clock_procs.tcl
+CLUSTER_ROUTE_SCRIPTS = flow/cluster/route.mk flow/cluster/mesh_rc.tcl
+
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final
+
+cluster-cts: cluster-place
+	$(STAGE) cluster-cts $(CLUSTER_DIR)/cts.stamp $(CLUSTER_RESULTS)/4_cts.odb \
+		$(CLUSTER_DIR)/place.stamp $(CLUSTER_SETTINGS) $(CLUSTER_CLOCK_SCRIPTS) -- \
+		$(CLUSTER_ORFS) do-cts
+	$(CLUSTER_ORFS) do-stage-checks CHECK_STAGE=cts CHECK_ODB=$(CURDIR)/$(CLUSTER_RESULTS)/4_cts.odb
+
+cluster-grt: cluster-cts
+	$(STAGE) cluster-grt $(CLUSTER_DIR)/grt.stamp $(CLUSTER_RESULTS)/5_1_grt.odb \
+		$(CLUSTER_DIR)/cts.stamp $(CLUSTER_SETTINGS) $(CLUSTER_ROUTE_SCRIPTS) -- \
+		$(CLUSTER_ORFS) do-5_1_grt
+
+cluster-route: cluster-grt
+	$(STAGE) cluster-route $(CLUSTER_DIR)/route.stamp $(CLUSTER_RESULTS)/5_route.odb \
+		$(CLUSTER_DIR)/grt.stamp $(CLUSTER_SETTINGS) $(CLUSTER_ROUTE_SCRIPTS) -- \
+		$(CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+cluster-final: cluster-route
+	$(STAGE) cluster-final $(CLUSTER_DIR)/final.stamp $(CLUSTER_RESULTS)/6_final.gds \
+		$(CLUSTER_DIR)/route.stamp $(CLUSTER_SETTINGS) -- \
+		$(CLUSTER_ORFS) do-finish do-gds
+
+# The package's bump map as signoff's IR sources, from the M9 straps of the floorplan.
+.PHONY: cluster-bumps
+cluster-bumps: cluster-floorplan
+	BUMP_ODB=$(CLUSTER_RESULTS)/2_floorplan.odb BUMP_FILE=signoff/cluster_power.toml \
+		openroad -no_init -no_splash -exit flow/cluster/bumps.tcl

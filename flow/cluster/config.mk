@@ -71,3 +71,8 @@ export MAX_ROUTING_LAYER = M7
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+
+# STAGES
+# The tree and routing settings stand in files of their own, so that a change redoes only those stages.
+include $(CLUSTER_FLOW_DIR)/clock.mk
+include $(CLUSTER_FLOW_DIR)/route.mk
