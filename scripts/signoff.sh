@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Rebuilds both levels to GDS, runs signoff on each and the project's own checks, and ends with the
+# pass and fail counts.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cores=${SIGNOFF_CORES:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Only SIGNOFF PASS passes here; OPEN and FAIL both leave work.
+signoff_step() {
+    local config=$1
+    local log=$2
+    signoff run "$config" -j "$cores" | tee "$log"
+    grep -q '^SIGNOFF PASS' "$log"
+}
+
+bumps_current() {
+    BUMP_ODB=build/cluster/results/2_floorplan.odb BUMP_FILE=build/cluster/cluster_power.toml \
+        openroad -no_init -no_splash -exit flow/cluster/bumps.tcl &&
+        diff -q build/cluster/cluster_power.toml signoff/cluster_power.toml
+}
+
+mkdir -p build/signoff-logs
+
+# BUILD
+step engine-gds make --no-print-directory engine-final NUM_CORES="$cores"
+step engine-views make --no-print-directory engine-abstract NUM_CORES="$cores"
+step cluster-gds make --no-print-directory cluster-final NUM_CORES="$cores"
+step bump-map bumps_current
+
+# SIGN-OFF
+step engine-signoff signoff_step signoff/engine.toml build/signoff-logs/engine.log
+step cluster-signoff signoff_step signoff/cluster.toml build/signoff-logs/cluster.log
+
+# OWN CHECKS
+step scan-shift tests/scan/run.sh
+step flat-timing scripts/flat_timing.sh --out build/flat_timing
+step shares openroad -no_init -no_splash -exit scripts/shares.tcl
+step latency env BUILD_DIR=build/tests/latency tests/latency/run.sh
+step reset-x env BUILD_DIR=build/tests/reset_x tests/reset_x/run.sh
+
+echo
+[ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
