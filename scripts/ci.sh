@@ -42,8 +42,8 @@ step model python3 model/dice_model.py --self-test
 step cycle-model python3 model/cycle_model.py --check
 
 # FUNCTION
-step engine-function signoff_step build/ci/engine-function signoff/engine.toml --only lock,design,bench,mutants
-step cluster-function signoff_step build/ci/cluster-function signoff/cluster.toml --only lock,design,bench
+step engine-function signoff_step build/ci/engine-function signoff/engine.toml --only lock,design,bench,coverage,mutants
+step cluster-function signoff_step build/ci/cluster-function signoff/cluster.toml --only lock,design,bench,coverage,mutants
 
 # OWN CHECKS
 step latency env BUILD_DIR=build/ci/latency tests/latency/run.sh

@@ -1,5 +1,11 @@
-include = "signoff/cluster.limits.toml"
+# The bump map is generated from the floorplan by make cluster-bumps.
+include = ["signoff/cluster.limits.toml", "signoff/cluster_power.toml"]
 design = "designs/cluster.json"
+
+[files]
+synth = "build/cluster/results/1_2_yosys.v"
+odb = "build/cluster/results/6_final.odb"
+gds = "build/cluster/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,6 +22,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "engine"
 lef = "build/engine/abstract/engine.lef"
+gds = "build/engine/results/6_final.gds"
 lib = { slow = "build/engine/abstract/engine_slow.lib", fast = "build/engine/abstract/engine_fast.lib", typical = "build/engine/abstract/engine_typical.lib" }
 
 # Scan ports follow the stream budget, since the tester drives them like the streams.
