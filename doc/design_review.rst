@@ -48,11 +48,9 @@ still open.
        ``in_ready`` stays low until a valid set exists. A tile takes its set at its first beat and keeps it.
      - ``cluster_tb`` runs ``+test=core_reset``, ``+test=csr_reset`` and ``+test=both_resets`` (minimum length,
        mid-traffic, every cycle of a crossing, random start state, an access in the first cycle after the reset),
-       and ``+test=csr`` (BOUND written at 96 of the 256 beat positions, every beat of the first and last eight and
-       every third between)
+       and ``+test=csr`` (BOUND written at every one of the 256 beat positions)
      - passed (``core_reset``, ``csr``, ``csr_reset``, ``both_resets``). ``core_reset`` first failed, because a reload
-       started during the core reset carried the bound from before a write acknowledged in the reset. ``csr`` covers
-       96 of the 256 beat positions, so that part stays open.
+       started during the core reset carried the bound from before a write acknowledged in the reset.
    * - 4
      - A core reset at beat 100, with the source carrying on, made the cluster take beat 100 as beat 0 and split
        every later tile. ``in_ready`` from a synchronously reset register also took one beat at the first reset edge.
@@ -196,18 +194,37 @@ still open.
        and 44,485 are placed with scan. Dropping to six or seven engines would give only 6 x 2,048 / 2,164 = 5.68
        or 6.62 samples a cycle.
      - medium
-     - The outline grows to 128 x 178 um (54.8% placed utilization). ``ENGINES`` stays 8, because the rate of 7
-       samples a cycle is a requirement and the cell count was an estimate.
+     - The outline grows to 159.84 x 142.56 um (51% placed utilization, about 54% expected after the tree and hold
+       repair). ``ENGINES`` stays 8, because the rate of 7 samples a cycle is a requirement and the cell count was an
+       estimate.
      - ``make engine-place``, ``engine_tb +test=workload`` (tile period 2,164)
      - open: the engine remains about 46% above its estimate
    * - 20
-     - With the taller engine the cluster die is 560.0 x 391.8 um, about 1.43 times as wide as tall instead of about
-       twice. The cluster run also places the engine as 128 x 167.2 um, not the 128 x 178 um of the engine run.
+     - With a 128 x 178 um engine the cluster die is 560.0 x 391.8 um, about 1.43 times as wide as tall instead of
+       about twice.
      - medium
-     - A wider and shorter engine of about 154 x 137 um, which gives a die of about 650 x 340 um. Proposed, not
-       built.
-     - ``make cluster-place`` after the engine outline changes
-     - open: the proposed outline is not built
+     - The engine is 16.5 um wider than tall at the same core area: 159.84 x 142.56 um, which gives a die of
+       686.4 x 341.3 um, 2.01 times as wide as tall, with 11.664 um channels.
+     - ``make cluster-place`` (the die follows from the engine's LEF)
+     - fixed
+
+   * - 21
+     - On the RTL as Yosys reads it, the bound half of every parameter word left the merger as zero, so the cluster's
+       mutant baseline failed. Yosys writes ``out_data[64*lane +: 64]`` as a select with a negative offset, which
+       Verilator evaluates as zero for lanes 1 to 3; the netlist itself is correct in Icarus.
+     - medium
+     - The output lanes are written by a case on the lane with fixed part-selects, the same behavior in every tool.
+     - ``signoff run signoff/cluster.toml --only mutants`` (no-mutant baseline and 29 of 30, 19 of 20 caught)
+     - fixed
+   * - 22
+     - The stock tree clocked the top's registers from 304 to 523 ps, the west port's 180 ps after the stations, so
+       neither the 30 ps port-register window nor the 100 ps skew limit could hold.
+     - high
+     - A designed trunk with balanced engine and register trees along the spine, register taps for the input port
+       and the merger, and delay stages that put every tap's registers the engine's internal latency after the
+       engine taps.
+     - ``make cluster-cts`` (balance report), flat timing clock report
+     - fixed in the flow; the flat figures are in the README
 
 A 256-bit bus from each engine's record buffer to the merger would lift the output limit, but the requirements give
 the engines 64-bit outputs, so it was not taken.

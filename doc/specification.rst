@@ -429,7 +429,8 @@ Cluster
 Engines N0 to N3 (generate blocks ``engine_n0`` to ``engine_n3``, engines 0, 2, 4 and 6) are placed in R0 north
 of a west-east spine, and S0 to S3 (``engine_s0`` to ``engine_s3``, engines 1, 3, 5 and 7) in MX south of it, so every
 engine's port edge faces the spine. The engine itself is the instance ``partition`` inside each block. The spine is a
-region of the top, not a channel between partitions. The die as placed by ``make cluster-place`` is 560.0 x 391.8 um.
+region of the top, not a channel between partitions. The die follows from the engine outline in its LEF, the
+channel, the spine and a margin at the die edge (``flow/cluster/outline.tcl``), and comes to 686.4 x 341.3 um.
 
 .. list-table::
    :header-rows: 1
@@ -437,25 +438,22 @@ region of the top, not a channel between partitions. The die as placed by ``make
 
    * - Dimension
      - Derivation
-   * - width 560.0 um
-     - 4 x 128 + 3 x 11.968 = 547.9 um of engines and channels, plus about 6 um at each side
-   * - height 391.8 um
-     - 2 x 167.2 um of engines plus a 44.48 um spine, plus about 6.5 um at each side
-   * - channel 11.968 um
-     - under the specification's channel limit of 12 um
-   * - spine 44.48 um
-     - see below
+   * - width 686.4 um
+     - 4 x 159.84 + 3 x 11.664 = 674.3 um of engines and channels, plus 6.05 um at each side
+   * - height 341.3 um
+     - 2 x 142.56 um of engines plus a 43.2 um spine, plus 6.48 um at each side
+   * - channel 11.664 um
+     - the column pitch of 171.5 um is rounded down to the 0.432 um grid of sites and M3 and M5 tracks
+   * - spine 43.2 um
+     - see below, rounded to the 2.16 um grid of rows and M4 tracks
 
-The plan gave a die about twice as wide as tall (560 x 290 um with 128 x 116 um engines). The taller engine makes the
-placed die about 1.43 times as wide as tall. A wider and shorter engine of about 154 x 137 um would give a die of about
-650 x 340 um and restore the ratio. It is proposed and not built, and the outline ratio stays open.
-
-The cluster run places the engine as a 128 x 167.2 um block, while the engine run places it in a 128 x 178 um die.
-The two outlines must agree before the cluster is built again, and this is open as well.
+The die is 2.01 times as wide as tall. For four columns with 12 um channels and a 44 um spine, a die twice as wide as
+tall needs an engine 16.5 um wider than tall (4w + 48 = 2 (2h + 57)), and the engine's area comes from its
+utilization (Engine below).
 
 Column station c (``station_0`` to ``station_3``) serves N_c and S_c (engine indices 2c and 2c + 1) and sits in the
 spine between them. The input register and converter are at the west end of the spine and the merger at the east
-end. The top's own logic is 23,555 cells at synthesis and 23,419 placed standard cells, of which 4,324 are scan
+end. The top's own logic is about 23,500 cells at synthesis and 24,300 placed standard cells, of which 4,324 are scan
 flip-flops (``make cluster-place``), against 14,000 cells in the plan.
 
 The busiest cut of the spine lies just west of the last station, where the whole fill broadcast still runs east and
@@ -515,29 +513,28 @@ The control pins of both streams sit at the spine, with the data pins around the
 Engine
 ------
 
-The plan's trial outline was 128 x 116 um for 24,000 cells. The engine has about 35,000 cells mapped, so the
-outline as placed by ``make engine-place`` is a 128 x 178 um die with a core of 125.8 x 165 um.
+The plan's trial outline was 128 x 116 um for 24,000 cells. The engine has about 35,000 cells mapped and about
+41,900 after placement with scan, so its core must hold about 11,250 um2 of cells and macros at placement and about
+11,900 um2 once the clock tree and hold buffers are in, which at the specification's 54% is a core of about
+22,000 um2. With the width 16.5 um over the height that the cluster's ratio needs, the die is 159.84 x 142.56 um
+(core 157.68 x 140.4 um, 22,138 um2), set by ``flow/engine/floorplan.mk``.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25
 
-   * - Engine after global placement (``make engine-place``)
+   * - Engine after global placement (``make engine-place``, 8 threads)
      - Value
    * - die
-     - 128 x 178 um
+     - 159.84 x 142.56 um
    * - core
-     - 125.8 x 165 um
-   * - cells, with scan
-     - 44,485
+     - 157.68 x 140.4 um
    * - placed utilization
-     - 54.8%
-   * - threshold voltage mix (LVT, RVT, SLVT)
-     - 37.1%, 48.7%, 14.1%
+     - 51%
    * - setup WNS at SS, ideal clocks
-     - +51.5 ps
+     - +177.7 ps
 
-All ports lie on the spine-facing edge (south in R0), about 430 signal pins on 128 um, and every port is registered
+All ports lie on the spine-facing edge (south in R0), about 430 signal pins on 160 um, and every port is registered
 within 10 um of its pin. The 16 macros (8.36 x 33.6 um, pins on the west edge on M4) stand in two rows of eight
 along the edge away from the spine. They are placed as facing pairs, MY then R0, so that the two macros of a pair
 turn their pins toward a shared pin channel. The logic lies between the macro rows and the port band.
@@ -567,10 +564,7 @@ Clocking
 The modes are ``func`` and ``shift``, each with its own constraints at each level. Clock gates are ICGx1 cells behind
 a wrapper with SE tied to ``scan_en``. They gate pipeline groups, the coder and each bank's read and write clocks.
 
-The insertion and skew figures below are budgets. They are measured only once the clock trees are built.
-
-The ``clk`` trunk runs from the south pin to the spine, along the spine to the four column taps, and into each
-engine's ``clk`` pin. The insertion budget at the slow corner is:
+The insertion budget at the slow corner is:
 
 .. list-table::
    :header-rows: 1
@@ -579,19 +573,59 @@ engine's ``clk`` pin. The insertion budget at the slow corner is:
    * - Segment
      - Budget
    * - top trunk, ``clk`` port to every engine ``clk`` pin
-     - 300 ps
-   * - engine, ``clk`` pin to its flip-flops
      - 250 ps
+   * - engine, ``clk`` pin to its flip-flops, mean (``engine_insertion_target``)
+     - 300 ps
+   * - engine, ``clk`` pin to its latest flip-flop (``engine_insertion_limit``)
+     - 330 ps
    * - total to any flip-flop
-     - 550 ps
+     - 580 ps
    * - limit of the specification
      - 600 ps
 
-The 50 ps left under the limit covers the difference between budgeted and extracted trees. The top's own registers,
-the column stations above all, are balanced to the engine pin latency plus the engine's internal latency. Inside the
-engine the SRAM clock pins are clocked 30 to 50 ps before the flip-flops, because each engine has 2,304 SRAM inputs
-(144 a macro) with 50 ps of hold, 55 ps with the derate of a typical-only view. All flip-flops and SRAM clock pins of
-both levels lie in one 100 ps window, the skew limit of the specification, and the early SRAM branch uses part of it.
+The plan gave the engine 250 ps and the trunk 300 ps. The engine has 174 clock gates (pipeline groups, the coder's
+64 ring entries and 62 record words, and each bank's read and write clocks), and every gated branch passes a root
+tree, an ICGx1 and a tree of its own, which comes to about 300 ps at SS with SLVT clock buffers. The trunk is a
+handful of buffers along the spine, so the budget moves 50 ps from the trunk to the engine.
+
+Engine tree
+-----------
+
+The stock tree builder grows the flip-flop tree (SLVT BUFx12 and BUFx16f, clusters of up to 80 sinks within 100 um,
+no double-spaced rule on the gated roots). The 32 SRAM clock gates are taken off the net before it runs and hung on
+a branch of their own afterwards (``flow/engine/sram_clock.tcl``):
+
+* every gate moves beside its SRAM clock pin and drives it through a BUFx6f, because the pin loads the ICGx1 with
+  about 26 fF, which gave a 390 ps edge at SS;
+* one buffer for each pin channel drives its eight gates, and a fork below the macro rows drives the four;
+* a delay line at the clock pin grows one stage at a time until the SRAM pins lead the mean flip-flop arrival at SS
+  by 30 to 50 ps; a stage is about 20 ps, as wide as the window, so the last stage tries other buffer sizes.
+
+The SRAM clock pins lead the flip-flops because each engine has 2,304 SRAM inputs (144 a macro) with 50 ps of hold,
+55 ps with the derate of a typical-only view. Scan chains are stitched one gated clock at a time, so that shift
+paths between neighbours do not cross between gated trees. With chains stitched by location alone, 9,165 shift
+paths missed hold after the tree and repair ran out of buffers.
+
+Cluster trunk
+-------------
+
+The trunk (``flow/cluster/trunk.tcl``, before the tree builder runs) rises from the ``clk`` pin at mid-south up the
+channel between the middle columns to the centre of the spine. There it forks into two balanced trees along the
+spine, one for the engines and one for the top's own registers: a branch buffer halfway between the columns of each
+half and a tap over every column. An engine tap drives the ``clk`` pins of its column's two engines. A register tap
+drives the top's registers nearest its column. The input port's registers at the west end and the merger's at the
+east end have register taps of their own, because they carry the stream budgets and must be clocked within 30 ps of
+the mean. The stock builder grows a tree below each register tap and one for ``csr_clk``. The stock builder alone
+clocked the west port's registers 180 ps after the stations.
+
+After the tree is built, ``flow/cluster/balance.tcl`` first brings the four engine taps within 12 ps of the latest,
+then adds delay stages until the registers under every register tap are clocked the engine's internal latency
+(``engine_insertion_target``) after the engine taps: behind the register fork while even the latest tap is early,
+then ahead of each register tap that is still early, or behind the engine fork when a tap comes late. The engine views add the engine's own tree to the arrival at its ``clk``
+pin, so the trunk's share is read at the engine taps.
+
+All flip-flops of both levels should lie in one 100 ps window, the skew limit of the specification. The SRAM pins are
+clocked early on purpose and are reported as a macro group of their own.
 
 Port budgets count from the mean clock arrival at the port registers, not from the ``clk`` port. The insertion delay
 is common to the source and the cluster, so it does not eat into the budget. ``in_ready``, with 625 ps of output
@@ -627,8 +661,8 @@ cluster has an M8 and M9 mesh over the whole die that drops through M7 to the en
 straps over the spine.
 
 The static drop limit of 3% a rail is shared between the levels, since their drops add: 0.5% in the engine and 2.5%
-in the top. Each SRAM is taken at 1.5 mW, so an engine's 16 macros draw 24 mW, which is 1.1 W/mm2 over the
-128 x 178 um engine and 2.8 W/mm2 over the macro bands (128 x 67.2 um). The top grid therefore has its M8 and M9
+in the top. Each SRAM is taken at 1.5 mW, so an engine's 16 macros draw 24 mW, which is 1.05 W/mm2 over the
+159.84 x 142.56 um engine and 2.3 W/mm2 over the macro bands (157.7 x 67.2 um). The top grid therefore has its M8 and M9
 straps widened over the macro bands, and the drop is read over the bands rather than as a die average.
 
 The package assumption is a VDD and a VSS bump every 50 um, each modeled as its pad footprint, with several source
@@ -639,9 +673,9 @@ Utilization
 ===========
 
 Partition utilization is the area of standard cells (taps included, fill and decap excluded) plus macros, over the
-core area, measured on the final routed partition. The target is 54%. The macros take 4,494 um2, and the outline
-is set as (macro area + cell area) / 0.54. In the placed core of 125.8 x 165 um (20,757 um2) the macros take 21.7%,
-and the placed utilization is 54.8% (``make engine-place``). The routed figure is not measured yet.
+core area, measured on the final routed partition by ``scripts/shares.tcl``. The target is 54%. The macros take
+4,494 um2, and the outline is set as (macro area + cell area after the tree and hold repair) / 0.54. In the core of
+157.68 x 140.4 um (22,138 um2) the macros take 20.3%, and the placed utilization is 51%.
 
 Sizes and margins
 =================
@@ -913,13 +947,11 @@ Open items
 
 The following differ from the plan or from a limit and are not yet resolved:
 
-* The engine has about 35,000 cells against the 24,000 estimate (Engine count and size).
-* The cluster die is about 1.43 times as wide as tall instead of about twice. The wider engine of about
-  154 x 137 um that would restore the ratio is not built (Floorplan).
-* The engine outline in the cluster run (128 x 167.2 um) differs from the engine run (128 x 178 um).
+* The engine has about 35,000 cells mapped and 45,180 routed against the 24,000 estimate, so the cluster holds about
+  394,000 cells against the 206,000 of the requirements (Engine count and size).
+* The engine's tree takes about 300 ps on average at SS, over the plan's 250 ps, so the budget gives the trunk
+  250 ps (Clocking). The trunk measures 274 to 276 ps to the engine taps in the flow, over that budget.
+* The top's hold buffers after its tree are 12.6% of its cell area, over the 10% limit.
+* The flow constraints give ``scan_en`` the scan ports' 625 ps input delay against the functional clock, which makes
+  its paths to the engines' scan enables fail setup in the flow only; it should be 0.
 * The record request path takes 10 edges to ``out_valid`` at the east port (Latency).
-* On the RTL as Yosys reads it, the bound half of each tile's parameter word leaves the cluster as zero
-  (``cluster_tb +test=workload`` fails in the mutant check of ``signoff run``). The bound reaches the column link
-  intact, so the fault lies in the merger, most likely at its output lanes. The cluster's mutants cannot run until it
-  is fixed.
-* Insertion delay, skew, hold buffers and IR drop are not measured until the clock trees and routing are built.

@@ -2,8 +2,9 @@
 Runs
 ====
 
-Each row is a run that decided something. Timing is setup at the SS corner with placement parasitics and ideal
-clocks, hold at FF before the clock tree, and overflow is that of global routing. DRC is not run before routing.
+Each row is a run that decided something. Up to placement, timing is setup at the SS corner with placement
+parasitics and ideal clocks, hold at FF before the clock tree, and overflow is that of global routing. From the clock
+tree on, the figures are those named in the row. DRC is the detailed router's count unless a sign-off run is named.
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +83,66 @@ clocks, hold at FF before the clock tree, and overflow is that of global routing
      - not run
      - 3,340 um2 top cells, 23,419 cells
 
+   * - e04
+     - engine, 159.84 x 142.56 um, density 0.60, 8 threads
+     - detailed placement
+     - +177.7
+     - 0
+     - -19.4
+     - not routed
+     - not run
+     - 51%
+   * - e05
+     - engine e04 with the clock tree and early SRAM branch
+     - global route, stopped
+     - +54.2 after the tree (SS only)
+     - 0
+     - 2,193 hold buffers
+     - not converging after 30 extra iterations
+     - not run
+     -
+   * - e06
+     - engine, density 0.55, tree without the double-spaced rule
+     - GDS, views and ``signoff run`` (FAIL)
+     - -76.9 (sign-off, SS)
+     - -0.42 ns over 8 endpoints
+     - -31.9 (sign-off, FF)
+     - 0
+     - 0 (router), sign-off drc passed
+     - 54.1%, 45,180 cells
+   * - c05
+     - cluster on placed-engine views, stock top tree
+     - clock tree (trial)
+     - +137.2 placed
+     - 0
+     - top registers 304 to 523 ps
+     - not routed
+     - not run
+     - 686.4 x 341.3 um die
+   * - c06
+     - cluster with the designed trunk, column register taps
+     - clock tree, stopped
+     - not read
+     - not read
+     - hold repair at its buffer limit
+     - not routed
+     - not run
+     -
+   * - c07
+     - cluster with port register taps, engine views of e06 after the tree
+     - detailed routing
+     - not read
+     - not read
+     - 7,704 hold buffers after the tree
+     - 0 after 17 extra iterations
+     - running at the end of the session
+     - 12.6% hold-buffer share
+
 Records:
 
 - `records/first-synthesis.rst`: cell counts of both levels and the choice of ``ENGINES``
 - `records/engine-place.rst`: the engine through placement
 - `records/cluster-place.rst`: the cluster through placement
+- `records/engine-clock.rst`: the engine's outline, clock tree and global route (e04 to e06)
+- `records/engine-signoff.rst`: the engine's first full sign-off run (e06)
+- `records/cluster-clock.rst`: the cluster's trunk and routing (c05 to c07)

@@ -1,2 +1,4 @@
 read_db $::env(PICTURE_ODB)
-save_image -resolution 0.05 $::env(PICTURE_FILE)
+
+# About 800 pixels across, small enough for the run records
+save_image -width 800 $::env(PICTURE_FILE)

@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 Engine outline, clock tree and global route (e04 to e06)
-=====================================================
+========================================================
 
 The engine was reshaped to 159.84 x 142.56 um (core 157.68 x 140.4 um) so that the cluster die comes out twice as
 wide as tall, and taken through the clock tree and global routing (``make engine-grt``, eight threads). The core

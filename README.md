@@ -8,10 +8,16 @@ the codes with a block-adaptive Golomb-Rice coder. The top merges the engines' r
 The engine is hardened once (16 SRAM macros) and placed eight times, four in R0 north of a west-east bus spine and
 four in MX south of it.
 
-![Placed cluster](runs/cluster_place.png)
+![Routed engine](runs/engine_route.png)
 
-The design is **not signed off**. This is the trial netlist: both levels are synthesized and placed on their
-designed floorplans; clock trees, routing and the full sign-off run are the next milestone.
+The design is **not signed off**.
+
+This milestone is the first full pass. The engine is routed to GDS with its clock tree, hold repair and hand-off
+views, and its full `signoff run` has been made; the cluster is built on those views through its designed clock
+trunk. Where a figure below is not measured yet, the table says so.
+
+RTL freeze: the RTL is frozen at commit 77880c0 (the merger's output lanes). Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and measured results
 
@@ -23,42 +29,60 @@ designed floorplans; clock trees, routing and the full sign-off run are the next
 | loop from neighbor read to write-back | at most 12 cycles | 12 | `tests/latency/run.sh` |
 | west port to buffer write, every engine | at most 7, equal | 6 | `tests/latency/run.sh` |
 | engine to east port, every engine | at most 7, equal | 3 to the output lane, 6 to out_valid | `tests/latency/run.sh` |
-| placed setup WNS at SS, engine | no worse than -62 ps at this milestone | +70.8 ps (ideal clocks) | run e03, `make engine-place` |
-| placed setup WNS at SS, cluster | no worse than -62 ps at this milestone | +168.6 ps (ideal clocks) | run c04, `make cluster-place` |
-| partition utilization | 54% | 51.0% placed, before the clock tree | run e03 |
-| SLVT share | at most 35% of cells | engine 9.9%, top 5.6% (placed) | runs e03, c04 |
-| channels between partitions | at most 12 um | 11.968 um (floorplan) | run c04 |
-| insertion delay, skew, hold-buffer share, IR drop | see the specification | not measured yet (no clock tree) | |
+| coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff run --only coverage` |
+| mutants | 26 of 30, 14 of 20 | engine 28 and 19, cluster 29 and 19 | `signoff run --only mutants` |
+| engine routing | no violation | 0 after 50 minutes of detailed routing | run e06, `make engine-final` |
+| partition utilization | 54% | 54.1% (routed engine) | run e06, `scripts/shares.tcl` |
+| hold buffers | under 10% of cell area | engine 3.0% (routed); top 12.6% (after the tree) | runs e06, c07, `scripts/shares.tcl` |
+| SLVT share | at most 35% of cells | engine 13.1%; top 4.9% | runs e06, c07, `scripts/shares.tcl` |
+| channels between partitions | at most 12 um | 11.664 um (spine 43.2 um) | run c07, `scripts/shares.tcl` |
+| die outline | about twice as wide as tall | 686.4 x 341.3 um (2.01) | run c07 |
+| engine insertion at SS, flow estimate | budget 300 ps mean | 303 ps mean, SRAM pins 39.0 to 44.3 ps ahead | run e06, `make engine-cts` |
+| trunk to engine pins at SS, flow estimate | budget 250 ps | 273.7 to 276.2 ps at the taps | run c07, `make cluster-cts` |
+| top registers at SS, flow estimate | engine taps + 300 ps | 564.2 to 579.3 ps by tap, against 575.0 ps | run c07, `make cluster-cts` |
+| engine sign-off (`signoff run signoff/engine.toml`) | SIGNOFF PASS | FAIL: 24 checks pass; ir, slack, clocks and electrical miss (signoff/pending) | run e06 |
+| engine setup at SS, func | met | -76.9 ps, 8 endpoints | run e06, `signoff run` |
+| engine hold, SS / TT / FF | met | -3.6 / -19.2 / -31.9 ps (2, 17 and 51 endpoints) | run e06, `signoff run` |
+| engine clock latency and skew (its own registers) | 300 ps budget | 313.8 ps latency, 92.0 ps skew, 59.3 ps port skew | run e06, `signoff run` |
+| engine clock-pin slew at TT | at most 60 ps | 159 ps on 765 of 9,362 pins | run e06, `signoff run` |
+| engine power (workload, TT) | | 48.4 mW, 37.0 mW of it in the SRAMs (estimate) | run e06, `signoff run` |
+| engine DRC, LVS, equivalence, gate simulation | clean | pass (DRC on 48 of 240 windows; SRAMs as LEF black boxes) | run e06, `signoff run` |
+| insertion, skew across both levels (flat) | 600 ps, 100 ps | not measured: the cluster is not routed yet | `scripts/flat_timing.sh` |
+| flat timing, both modes, SS and FF | met | not run: the cluster is not routed yet | `scripts/flat_timing.sh` |
+| scan shift through every chain | every chain | engine: 4 chains of 2,340 and 2,341 flip-flops pass on the routed netlist; cluster not run | run e06, `tests/scan/run.sh --level engine` |
+| static IR drop | 3% a rail (0.5% engine, 2.5% top) | engine VSS 0.888%, VDD within 0.5%; top not run | run e06, `signoff run` |
 
-The bench, latency and model figures come from the RTL of commit be15b7e, the last RTL change. Run e03 used the flow as
-committed in cb2d0a7; run c04 used the cluster RTL before the bound-crossing fix of be15b7e, which touches no timing
-path of note. The runs are recorded in [runs/](runs/index.rst).
+The flow estimates are read with placement parasitics in the flow's own session. Figures from the SRAM's typical-only
+view are estimates. The runs are recorded in [runs/](runs/index.rst).
 
 ## Closed and open
 
-Closed at this milestone: the specification, interface and review table; the reference model and cycle model;
-the full RTL of both levels; both testbenches; the engine's mutants; constraints of both levels in both modes; both
-levels placed.
+Closed: the specification, interface and review table; the reference and cycle models; the full RTL of both levels
+(frozen); both testbenches with coverage and mutants in CI; constraints of both levels in both modes; the engine
+through routing, GDS and its views; the cluster's die derived from the engine outline at 2.01:1.
 
 Open:
+- The engine misses its sign-off in four checks (signoff/pending): slew after routing (405 pins at SS), setup at SS
+  (-76.9 ps), hold at every corner (-31.9 ps at FF), clock-pin slew at TT (159 ps) and the VSS drop (0.888%).
+  Repair on global-route parasitics was skipped in both levels because its incremental route did not end, so the
+  next work is a scripted ECO on the routed engine (repair_design, setup and hold) and smaller leaf clusters.
+- The cluster's detailed routing was still running at the end of this session (run c07), so its GDS, its sign-off
+  run, flat timing across both levels, the flat insertion and skew report and its scan shift simulation were not
+  run. The figures marked "flow estimate" are the flow's own.
+- The top's hold buffers after its tree are 12.6% of its cell area, over the 10% limit, and the trunk takes 274 to
+  276 ps to the engine taps, over its 250 ps budget.
+- The flow constraints give `scan_en` a 625 ps input delay against the functional clock, which makes its paths to
+  the engines fail setup in the flow only (runs/records/cluster-clock.rst); its flow delay should be 0.
+- The engine has 45,180 cells routed against the 24,000-cell estimate, so the cluster holds about 394,000 cells
+  against the 206,000 of the requirements. ENGINES stays 8, because fewer engines cannot sustain 7 samples a cycle
+  (runs/records/first-synthesis.rst).
 - A tile longer than one record continues in further records, so the requirement's contiguous length-headed tile
   record is not met as written (see *Dieppe-ICE specification*, section Records and merger).
-- The engine maps to about 35,000 cells against the 24,000-cell estimate (43,790 after placement with scan), and the
-  top to 23,400 against 14,000. ENGINES stays 8, because six or seven engines cannot sustain 7 samples a cycle
-  (runs/records/first-synthesis.rst).
-- The engine outline grew to 128 x 178 um, so the cluster die is about 560 x 392 um, 1.43 times as wide as tall
-  rather than about twice. The cluster was placed on the 128 x 167.2 um outline of run e01 and must be derived again.
-- Global routing of the engine overflows by 11 at the mouths of the SRAM pin channels (run e03).
 - The record request reaches out_valid at the east port 10 edges after it is raised (7 to the output lane).
-- The bench's bound-write test covers 96 of the 256 beat positions. Five engine mutants survive (the bar is met).
-- The cluster's mutants cannot run yet: on the RTL as Yosys reads it, `cluster_tb +test=workload` fails because the
-  bound half of each tile's parameter word leaves the output register as zero. The bound reaches the column link
-  intact, so the fault lies after it, most likely in the merger's output lanes (a variable part-select,
-  `64*lane +: 64`); this is not yet proven. The synthesized cluster netlist is suspect until this is fixed, and the
-  cluster's coverage and gate-level runs have not been run.
+- Mutant survivors that no port can reach: in the engine, result_port's head_full on a grant without a record (an
+  assertion forbids it), a record-slot clock gate inverted, and rice_coder's current_tile captured every cycle; in the
+  cluster, fill_writer's beat_first stuck at 1 and record_buffer's slot 0 word 22 enable.
 - The two benches share their decoder code by copy, not by a common file.
-- Clock trees, routing, GDS, the full sign-off run, flat timing, coverage, the scan shift simulation and the
-  insertion, skew and hold-buffer figures are not done yet.
 
 ## Using the repository
 
@@ -69,13 +93,19 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model self-tests, `signoff run` with `--only lock,design,bench` on both levels (with mutants on the
-engine), the project's latency and reset checks, the engine through global placement with its floorplan and scan
-target check, and `signoff run --early` on both levels. On a clean clone it took about 36 minutes, 20 of them in
-the engine's synthesis and placement at four threads, and ended with `12 passed, 0 failed`.
+It runs the model self-tests, `signoff run` with `--only lock,design,bench,coverage,mutants` on both levels, the
+project's latency and reset checks, the engine through global placement with its floorplan and scan target check,
+the engine's views from that placement, the cluster's synthesis, and `signoff run --early` on both levels. On a
+clean clone with an empty HOME it ended with `12 passed, 0 failed` after 50 minutes at four threads on a loaded
+machine, 17 of them in the engine's placement.
 
-Other targets: `make engine-place`, `make engine-abstract`, `make cluster-place`, `make check-floorplan`.
-Build outputs go to `build/`.
+`make signoff` rebuilds both levels to GDS, writes the engine's views, runs `signoff` on each level and the project's
+own checks: the scan shift simulation (`tests/scan/run.sh`), flat timing with the insertion and skew report
+(`scripts/flat_timing.sh`), the hold-buffer, SLVT, utilization and channel figures (`scripts/shares.tcl`), the
+latency check and the four-state reset simulation. It takes hours and runs outside CI. The stages are
+`engine-synth`, `engine-floorplan`, `engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-final` and
+`engine-abstract`, and the same for `cluster-`. A stage is redone when the content of its inputs, the tool versions
+or the thread count change. Build outputs go to `build/`.
 
 ## Layout of the repository
 
