@@ -41,8 +41,8 @@ proc tap_means {block register_taps} {
       if {[regexp {^clock_register_tap_(\S+)$} [$driver getName] -> tap]} break
     }
     if {$tap eq ""} {
-      # a register behind a cell without an A input (the reset synchronizers' clock inverter) counts
-      # with the nearest tap
+      # a register whose clock path the walk does not follow back to a tap (the core reset
+      # synchronizer's in run c07) counts with the nearest tap
       set nearest ""
       foreach candidate $register_taps {
         set distance [expr {abs([lindex [location [$block findInst clock_register_tap_$candidate]] 0] - [lindex [location $inst] 0])}]
