@@ -20,7 +20,10 @@ of detailed routing, and the views written from the routed database and its SPEF
     PASS  drc          3 of 3 items passed
             note: the deck ran on 48 of the die's 240 windows; --seed draws others
 
-The record check had no row yet in runs/signoff.csv; a second run with ``--record`` wrote it.
+The record check had no row yet in runs/signoff.csv. A second run with ``--record``, with the misses on
+signoff/pending, gave the same figures and wrote it::
+
+    SIGNOFF OPEN engine (not signed off): 24 passed; open: ir, slack, clocks, electrical
 
 .. list-table::
    :header-rows: 1

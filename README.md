@@ -40,7 +40,7 @@ report, a review or a failing test.
 | engine insertion at SS, flow estimate | budget 300 ps mean | 303 ps mean, SRAM pins 39.0 to 44.3 ps ahead | run e06, `make engine-cts` |
 | trunk to engine pins at SS, flow estimate | budget 250 ps | 273.7 to 276.2 ps at the taps | run c07, `make cluster-cts` |
 | top registers at SS, flow estimate | engine taps + 300 ps | 564.2 to 579.3 ps by tap, against 575.0 ps | run c07, `make cluster-cts` |
-| engine sign-off (`signoff run signoff/engine.toml`) | SIGNOFF PASS | FAIL: 24 checks pass; ir, slack, clocks and electrical miss (signoff/pending) | run e06 |
+| engine sign-off (`signoff run signoff/engine.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; ir, slack, clocks and electrical miss, all on signoff/pending | run e06 |
 | engine setup at SS, func | met | -76.9 ps, 8 endpoints | run e06, `signoff run` |
 | engine hold, SS / TT / FF | met | -3.6 / -19.2 / -31.9 ps (2, 17 and 51 endpoints) | run e06, `signoff run` |
 | engine clock latency and skew (its own registers) | 300 ps budget | 313.8 ps latency, 92.0 ps skew, 59.3 ps port skew | run e06, `signoff run` |
