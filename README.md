@@ -13,8 +13,9 @@ four in MX south of it.
 The design is **not signed off**.
 
 This milestone is the first full pass. The engine is routed to GDS with its clock tree, hold repair and hand-off
-views, and its full `signoff run` has been made; the cluster is built on those views through its designed clock
-trunk. Where a figure below is not measured yet, the table says so.
+views, and its full `signoff run` has been made. The cluster (run c07) is built through its designed clock trunk on
+views of the engine after its tree, not yet on the routed views, and its detailed routing had not finished when this
+was written. Where a figure below is not measured yet, the table says so.
 
 RTL freeze: the RTL is frozen at commit 77880c0 (the merger's output lanes). Later RTL changes need a reason from a
 report, a review or a failing test.
