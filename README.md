@@ -83,7 +83,9 @@ Open:
 - Mutant survivors that no port can reach: in the engine, result_port's head_full on a grant without a record (an
   assertion forbids it), a record-slot clock gate inverted, and rice_coder's current_tile captured every cycle; in the
   cluster, fill_writer's beat_first stuck at 1 and record_buffer's slot 0 word 22 enable.
-- The two benches share their decoder code by copy, not by a common file.
+- Repeated code: the two benches share their decoder by copy, scripts/ci.sh and scripts/signoff.sh their step
+  helpers, four cluster flow scripts the same outline preamble, and the two scan benches their shift loop. None is
+  factored into a common file yet.
 
 ## Using the repository
 
