@@ -130,12 +130,12 @@ tree on, the figures are those named in the row. DRC is the detailed router's co
      -
    * - c07
      - cluster with port register taps, engine views of e06 after the tree
-     - detailed routing
-     - not read
+     - GDS
+     - not read (flat timing stopped)
      - not read
      - 7,704 hold buffers after the tree
      - 0 after 17 extra iterations
-     - running at the end of the session
+     - 0 (router)
      - 12.6% hold-buffer share
 
 Records:

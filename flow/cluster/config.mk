@@ -20,6 +20,9 @@ export ENGINE_LEF = $(ENGINE_VIEWS)/engine.lef
 export ENGINE_SLOW_LIB = $(ENGINE_VIEWS)/engine_slow.lib
 export ENGINE_FAST_LIB = $(ENGINE_VIEWS)/engine_fast.lib
 export ADDITIONAL_LEFS = $(ENGINE_LEF)
+# The engine's own layout goes into the cluster's GDS. The SRAMs inside it are the kit's empty stubs.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/engine/results/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_LIBS = $(ENGINE_SLOW_LIB)
 
 # CORNERS

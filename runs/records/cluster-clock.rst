@@ -52,5 +52,25 @@ and global routing now keeps the tree stage's repair (``SKIP_INCREMENTAL_REPAIR`
 iterations, with a vertical overflow of one track over the engines on the way (M7 is the only vertical layer there
 besides the power straps).
 
-Not done in this pass: the flow SDC's ``scan_en`` delay is not corrected yet, and the cluster's detailed routing was
-still running at the end of the session, so its GDS, its sign-off run and flat timing are not measured.
+Routing and GDS
+===============
+
+Detailed routing ended with no violation after 89 minutes (11,312 violations after the first pass, 1,498, 1,247, 36,
+1 and then 0). The first GDS merge stopped, because the cluster's settings did not name the engine's GDS::
+
+    [ERROR] LEF Cell 'engine' has no matching GDS/OAS cell. Cell will be empty.
+
+With ``ADDITIONAL_GDS`` naming the routed engine, the merge wrote the GDS. ``scripts/shares.tcl`` on the routed
+levels gives the top 12.6% of hold buffers and 4.9% SLVT, the engine 3.0% and 13.1%, and every channel 11.664 um.
+
+Flat timing (``scripts/flat_timing.sh``, func at SS and FF) stopped on its own check in both corners::
+
+    wire15499/Y
+    Error: flat_timing.tcl, 93 1 drivers have no parasitics
+
+``wire15499`` is a repeater that the tree builder put on the trunk. Its output net holds only the driver, so the cell
+drives nothing. The delay stages of ``balance.tcl`` move loads between trunk nets, which is the likely cause; this is
+not yet confirmed.
+
+Not done in this pass: the dead repeater and the flow SDC's ``scan_en`` delay are not corrected, the cluster's sign-off
+run was started at the end of the session and has no result, and flat timing has no figures.

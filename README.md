@@ -14,8 +14,9 @@ The design is **not signed off**.
 
 This milestone is the first full pass. The engine is routed to GDS with its clock tree, hold repair and hand-off
 views, and its full `signoff run` has been made. The cluster (run c07) is built through its designed clock trunk on
-views of the engine after its tree, not yet on the routed views, and its detailed routing had not finished when this
-was written. Where a figure below is not measured yet, the table says so.
+views of the engine after its tree, not yet on the routed views, and reached GDS with no router violation at the end
+of the session; its own sign-off run and flat timing have no result yet. Where a figure below is not measured yet,
+the table says so.
 
 RTL freeze: the RTL is frozen at commit 77880c0 (the merger's output lanes). Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -32,9 +33,9 @@ report, a review or a failing test.
 | engine to east port, every engine | at most 7, equal | 3 to the output lane, 6 to out_valid | `tests/latency/run.sh` |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 | engine 28 and 19, cluster 29 and 19 | `signoff run --only mutants` |
-| engine routing | no violation | 0 after 50 minutes of detailed routing | run e06, `make engine-final` |
+| routing | no violation | engine 0 after 50 minutes, cluster 0 after 89 minutes of detailed routing | runs e06, c07 |
 | partition utilization | 54% | 54.1% (routed engine) | run e06, `scripts/shares.tcl` |
-| hold buffers | under 10% of cell area | engine 3.0% (routed); top 12.6% (after the tree) | runs e06, c07, `scripts/shares.tcl` |
+| hold buffers | under 10% of cell area | engine 3.0%, top 12.6% (both routed) | runs e06, c07, `scripts/shares.tcl` |
 | SLVT share | at most 35% of cells | engine 13.1%; top 4.9% | runs e06, c07, `scripts/shares.tcl` |
 | channels between partitions | at most 12 um | 11.664 um (spine 43.2 um) | run c07, `scripts/shares.tcl` |
 | die outline | about twice as wide as tall | 686.4 x 341.3 um (2.01) | run c07 |
@@ -48,8 +49,8 @@ report, a review or a failing test.
 | engine clock-pin slew at TT | at most 60 ps | 159 ps on 765 of 9,362 pins | run e06, `signoff run` |
 | engine power (workload, TT) | | 48.4 mW, 37.0 mW of it in the SRAMs (estimate) | run e06, `signoff run` |
 | engine DRC, LVS, equivalence, gate simulation | clean | pass (DRC on 48 of 240 windows; SRAMs as LEF black boxes) | run e06, `signoff run` |
-| insertion, skew across both levels (flat) | 600 ps, 100 ps | not measured: the cluster is not routed yet | `scripts/flat_timing.sh` |
-| flat timing, both modes, SS and FF | met | not run: the cluster is not routed yet | `scripts/flat_timing.sh` |
+| insertion, skew across both levels (flat) | 600 ps, 100 ps | not measured: flat timing stopped on a trunk repeater that drives nothing (signoff/pending) | run c07, `scripts/flat_timing.sh` |
+| flat timing, both modes, SS and FF | met | not measured, as above | run c07, `scripts/flat_timing.sh` |
 | scan shift through every chain | every chain | engine: 4 chains of 2,340 and 2,341 flip-flops pass on the routed netlist; cluster not run | run e06, `tests/scan/run.sh --level engine` |
 | static IR drop | 3% a rail (0.5% engine, 2.5% top) | engine VSS 0.888%, VDD within 0.5%; top not run | run e06, `signoff run` |
 
@@ -67,9 +68,11 @@ Open:
   (-76.9 ps), hold at every corner (-31.9 ps at FF), clock-pin slew at TT (159 ps) and the VSS drop (0.888%).
   Repair on global-route parasitics was skipped in both levels because its incremental route did not end, so the
   next work is a scripted ECO on the routed engine (repair_design, setup and hold) and smaller leaf clusters.
-- The cluster's detailed routing was still running at the end of this session (run c07), so its GDS, its sign-off
-  run, flat timing across both levels, the flat insertion and skew report and its scan shift simulation were not
-  run. The figures marked "flow estimate" are the flow's own.
+- The cluster reached GDS at the end of this session (run c07), so its sign-off run has no result yet. Flat timing
+  across both levels stopped on its own check, because a repeater that the tree builder put on the trunk drives
+  nothing (most likely left so by balance.tcl's delay stages, not confirmed); the flat insertion and skew figures
+  are therefore not measured. The
+  figures marked "flow estimate" are the flow's own.
 - The top's hold buffers after its tree are 12.6% of its cell area, over the 10% limit, and the trunk takes 274 to
   276 ps to the engine taps, over its 250 ps budget.
 - The flow constraints give `scan_en` a 625 ps input delay against the functional clock, which makes its paths to
