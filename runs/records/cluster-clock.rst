@@ -72,5 +72,18 @@ Flat timing (``scripts/flat_timing.sh``, func at SS and FF) stopped on its own c
 drives nothing. The delay stages of ``balance.tcl`` move loads between trunk nets, which is the likely cause; this is
 not yet confirmed.
 
-Not done in this pass: the dead repeater and the flow SDC's ``scan_en`` delay are not corrected, the cluster's sign-off
-run was started at the end of the session and has no result, and flat timing has no figures.
+The scan shift simulation passed on the routed netlists: 16 ``clk`` chains of 4,935 to 4,938 flip-flops and the
+``csr_clk`` chain of 231 (``tests/scan/run.sh --level cluster``).
+
+The cluster's sign-off run was started when the GDS was written and stopped with the session. What it had judged::
+
+    PASS  lock, size, design, structure, placement, grid, parasitics, corners, coverage
+    FAIL  electrical   fail slew/func/SS: 191 pins over; worst wire3111/A 0.8545 ns (at most 0.32)
+    FAIL  slack        fail setup/func/SS: -0.075403 ns, scan_in[14] to engine_n3.partition/scan_in[2]; 168 of 11524 endpoints miss
+                       fail hold/func/FF: -0.02697 ns, station_3.station.column_data[56]$_SDFF_PN0_/QN to east.arrival_data_q[248]$_SDFF_PN0_/D
+    FAIL  crossings    fail unlisted/func: 147 crossings with no [[crossing]] entry
+    FAIL  macros       fail lef/engine: 12 differences from the LEF that the layout was made with
+
+Not done in this pass: the dead repeater and the flow SDC's ``scan_en`` delay are not corrected, the cluster's
+configuration has no ``[[crossing]]`` entries yet, the cluster was not rebuilt on the routed engine's views, and flat
+timing has no figures.

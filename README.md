@@ -51,7 +51,7 @@ report, a review or a failing test.
 | engine DRC, LVS, equivalence, gate simulation | clean | pass (DRC on 48 of 240 windows; SRAMs as LEF black boxes) | run e06, `signoff run` |
 | insertion, skew across both levels (flat) | 600 ps, 100 ps | not measured: flat timing stopped on a trunk repeater that drives nothing (signoff/pending) | run c07, `scripts/flat_timing.sh` |
 | flat timing, both modes, SS and FF | met | not measured, as above | run c07, `scripts/flat_timing.sh` |
-| scan shift through every chain | every chain | engine: 4 chains of 2,340 and 2,341 flip-flops pass on the routed netlist; cluster not run | run e06, `tests/scan/run.sh --level engine` |
+| scan shift through every chain | every chain | pass on the routed netlists: the engine's 4 chains (2,340 and 2,341 flip-flops), the cluster's 16 clk chains (4,935 to 4,938) and its csr_clk chain (231) | runs e06, c07, `tests/scan/run.sh` |
 | static IR drop | 3% a rail (0.5% engine, 2.5% top) | engine VSS 0.888%, VDD within 0.5%; top not run | run e06, `signoff run` |
 
 The flow estimates are read with placement parasitics in the flow's own session. Figures from the SRAM's typical-only
@@ -68,7 +68,9 @@ Open:
   (-76.9 ps), hold at every corner (-31.9 ps at FF), clock-pin slew at TT (159 ps) and the VSS drop (0.888%).
   Repair on global-route parasitics was skipped in both levels because its incremental route did not end, so the
   next work is a scripted ECO on the routed engine (repair_design, setup and hold) and smaller leaf clusters.
-- The cluster reached GDS at the end of this session (run c07), so its sign-off run has no result yet. Flat timing
+- The cluster reached GDS at the end of this session (run c07). Its sign-off run was stopped with the session after
+  nine checks had passed and five had failed (slew, setup at SS -75.4 ps, hold -27.0 ps at FF, 147 crossings with no
+  entry, and the engine LEF it was built with); the rest have no verdict (signoff/pending). Flat timing
   across both levels stopped on its own check, because a repeater that the tree builder put on the trunk drives
   nothing (most likely left so by balance.tcl's delay stages, not confirmed); the flat insertion and skew figures
   are therefore not measured. The
