@@ -71,3 +71,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flip-flops are swapped in and stitched with the engine chains by the flow after synthesis"
+
+# CLOCK-DOMAIN CROSSINGS
+# The crossings of the specification's Clocking and reset section: the bound transfer from csr_clk to clk
+# and the event transfer back, each a four-phase handshake on two-flip-flop synchronizers, and the two
+# reset synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["bound_transfer.request", "event_transfer.acknowledge", "event_transfer.request", "setup.acknowledge", "setup.params_valid"]
+reason = "one-bit handshake levels of the bound and event transfers, each held until the other side answers and taken by a two-flip-flop synchronizer (sync_cell)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bound_transfer.core_resetting"]
+reason = "a registered copy of the core reset, taken into csr_clk by a two-flip-flop synchronizer so that the register port sees the core in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset_synchronizer.meta_n"]
+reason = "the asynchronous core reset input, whose edges both pass the two stages of the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["csr_rst_n"]
+to = ["csr_reset_synchronizer.meta_n"]
+reason = "the asynchronous register-port reset input, whose edges both pass the two stages of the register-port reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bound_transfer.core_bound"]
+to = ["setup.bound_q", "setup.step_q", "setup.width_q"]
+reason = "the held bound, stable while the request is high, taken only when the synchronized request is first seen in IDLE"
+
+[[crossing]]
+scheme = "qualified"
+from = ["event_transfer.held"]
+to = ["event_transfer.staged"]
+reason = "the held event word, stable while the request is high, taken when the synchronized request is first seen and used only if the request is still high two cycles later"
