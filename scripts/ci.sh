@@ -5,26 +5,10 @@ cd "$(dirname "$0")/.."
 
 cores=${CI_CORES:-8}
 
-# The flow runs at the thread count of the recorded runs, since placement differs between thread counts.
-flow_cores=4
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name FAILED in $((SECONDS - start)) s"
-    fi
-}
+# The flow runs at the thread count of the recorded runs (eight), since placement differs between thread
+# counts.
+flow_cores=8
+source scripts/steps.sh
 
 # A signoff run passes on PASS, OPEN or PARTIAL; the verdict line must be there.
 signoff_step() {
@@ -59,7 +43,4 @@ step engine-abstract make --no-print-directory engine-abstract NUM_CORES="$flow_
 step cluster-synth make --no-print-directory cluster-synth NUM_CORES="$flow_cores" ENGINE_ABSTRACT_SOURCE=3_place
 step cluster-early signoff_step build/ci/cluster-early signoff/cluster.toml --early build/cluster/results/1_2_yosys.v
 
-echo
-[ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+steps_summary

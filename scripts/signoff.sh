@@ -5,24 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores=${SIGNOFF_CORES:-8}
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name FAILED in $((SECONDS - start)) s"
-    fi
-}
+source scripts/steps.sh
 
 # Only SIGNOFF PASS passes here; OPEN and FAIL both leave work.
 signoff_step() {
@@ -57,7 +40,4 @@ step shares openroad -no_init -no_splash -exit scripts/shares.tcl
 step latency env BUILD_DIR=build/tests/latency tests/latency/run.sh
 step reset-x env BUILD_DIR=build/tests/reset_x tests/reset_x/run.sh
 
-echo
-[ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+steps_summary
