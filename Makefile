@@ -56,8 +56,8 @@ engine-place: engine-floorplan
 	$(ENGINE_ORFS) do-place-report REPORT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb
 
 ENGINE_CLOCK_SCRIPTS = flow/engine/clock.mk flow/engine/clock_pre.tcl flow/engine/clock_post.tcl flow/common/clock_procs.tcl \
-	flow/engine/sram_clock.tcl
-ENGINE_ROUTE_SCRIPTS = flow/engine/route.mk
+	flow/engine/sram_clock.tcl flow/engine/leaf_balance.tcl
+ENGINE_ROUTE_SCRIPTS = flow/engine/route.mk flow/common/grt_repair.tcl
 
 .PHONY: engine-cts engine-grt engine-route engine-final
 
@@ -85,8 +85,8 @@ engine-final: engine-route
 # The views are written from the flow SDC without its drivers, because write_timing_model counts the
 # clock port's driver into every arc. Each corner has a session of its own, so that neither view takes
 # the other's clock-to-output.
-# The hand-off views come from the routed engine. CI builds them from the placed engine, so that the
-# cluster's constraints can be checked on its netlist without routing.
+# The hand-off views come from the routed engine, its layout with them. CI builds them from the placed
+# engine, so that the cluster's constraints can be checked on its netlist without routing.
 ENGINE_ABSTRACT_SOURCE ?= 6_final
 ENGINE_ABSTRACT_STAGE = $(if $(filter 6_final,$(ENGINE_ABSTRACT_SOURCE)),final,place)
 
@@ -103,6 +103,8 @@ do-engine-abstract:
 	  $(ENGINE_ORFS) do-abstract CORNERS=$$corner ABSTRACT_DIR=$(CURDIR)/$(ENGINE_DIR)/abstract \
 	    ABSTRACT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).odb || exit 1; \
 	done
+	rm -f $(ENGINE_DIR)/abstract/engine.gds
+	if [ $(ENGINE_ABSTRACT_SOURCE) = 6_final ]; then cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_DIR)/abstract/engine.gds; fi
 
 engine-congestion: engine-place
 	$(ENGINE_ORFS) do-congestion REPORT_ODB=$(CURDIR)/$(ENGINE_RESULTS)/3_place.odb

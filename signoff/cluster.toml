@@ -2,6 +2,9 @@
 include = ["signoff/cluster.limits.toml", "signoff/cluster_power.toml"]
 design = "designs/cluster.json"
 
+[vars]
+engine_views = "build/engine/abstract"
+
 [files]
 synth = "build/cluster/results/1_2_yosys.v"
 odb = "build/cluster/results/6_final.odb"
@@ -19,11 +22,13 @@ sdc = ["constraints/cluster_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# The engine's hand-off views (make engine-abstract writes them, its layout with them); another set of
+# views can be named with -D engine_views=FOLDER.
 [[macro]]
 name = "engine"
-lef = "build/engine/abstract/engine.lef"
-gds = "build/engine/results/6_final.gds"
-lib = { slow = "build/engine/abstract/engine_slow.lib", fast = "build/engine/abstract/engine_fast.lib", typical = "build/engine/abstract/engine_typical.lib" }
+lef = "$engine_views/engine.lef"
+gds = "$engine_views/engine.gds"
+lib = { slow = "$engine_views/engine_slow.lib", fast = "$engine_views/engine_fast.lib", typical = "$engine_views/engine_typical.lib" }
 
 # Scan ports follow the stream budget, since the tester drives them like the streams.
 [[timing.port]]

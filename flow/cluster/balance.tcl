@@ -60,12 +60,23 @@ proc tap_means {block register_taps} {
 }
 
 # Hook scripts are sourced inside a procedure, so the stage count lives in the global namespace.
+# The tree builder's wire repair can split a fork's net, so loads that were given together may hang on
+# different nets by now: each net gets a stage of its own, which delays every load alike. One stage for
+# loads of two nets would leave the other net's driver with nothing to drive (run c07: wire15499).
 set ::balance_stages 0
 proc add_stage {loads cell x y} {
-  set driver_net [[lindex $loads 0] getNet]
-  set name clock_balance_delay_$::balance_stages
-  incr ::balance_stages
-  return [insert_stage $name $cell $driver_net $loads $x $y]
+  set by_net [dict create]
+  foreach load $loads {
+    dict lappend by_net [[$load getNet] getName] $load
+  }
+  set stages {}
+  set block [ord::get_db_block]
+  dict for {net_name net_loads} $by_net {
+    set name clock_balance_delay_$::balance_stages
+    incr ::balance_stages
+    lappend stages [insert_stage $name $cell [$block findNet $net_name] $net_loads $x [expr {$y + 0.27 * ([llength $stages])}]]
+  }
+  return [lindex $stages 0]
 }
 
 # ENGINE TAPS
@@ -141,6 +152,9 @@ for {set round 0} {1} {incr round} {
     }
   }
 }
+
+# Every buffer and inverter of the clock network must still drive something.
+assert_clock_buffers_drive $block
 
 # Supplies first, because global_connect skips cells that are marked do not touch.
 global_connect

@@ -5,13 +5,16 @@ export CLUSTER_FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(CLUSTER_FLOW_DIR)/clock_pre.tcl
 export POST_CTS_TCL = $(CLUSTER_FLOW_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 80 \
-                  -sink_clustering_max_diameter 100 -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+# Leaves hold 40 sinks within 30 um, as in the engine, whose leaves of 80 within 100 um slewed up to
+# 159 ps at TT (run e06, limit 60 ps).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 40 \
+                  -sink_clustering_max_diameter 30 -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
                   -clk_nets {clock_register_tap_0_out clock_register_tap_1_out clock_register_tap_2_out \
                   clock_register_tap_3_out clock_register_tap_west_out clock_register_tap_east_out csr_clk}
 
 # HOLD AND SETUP REPAIR
-# Hold is repaired to 20 ps, because the engine views come from their own sessions and flat timing
-# reads a few ps worse at the boundary.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 10 ps, as in the engine. At 20 ps (run c07) nearly every scan-in path of the top's
+# own flip-flops took two buffers, 7,704 in all and 12.6% of the top's cell area (limit under 10%); the
+# routed cluster's ECO repairs what is left on extracted parasitics, with the margin for flat timing.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10

@@ -58,7 +58,7 @@ cluster-place-report:
 
 CLUSTER_CLOCK_SCRIPTS = flow/cluster/clock.mk flow/cluster/clock_pre.tcl flow/cluster/clock_post.tcl \
 	flow/cluster/trunk.tcl flow/cluster/balance.tcl flow/common/clock_procs.tcl
-CLUSTER_ROUTE_SCRIPTS = flow/cluster/route.mk flow/cluster/mesh_rc.tcl
+CLUSTER_ROUTE_SCRIPTS = flow/cluster/route.mk flow/cluster/mesh_rc.tcl flow/common/grt_repair.tcl
 
 .PHONY: cluster-cts cluster-grt cluster-route cluster-final
 

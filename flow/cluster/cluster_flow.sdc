@@ -5,9 +5,10 @@ source constraints/cluster_func.sdc
 # also see the shift paths (hold above all). The sign-off modes hold it by case analysis.
 unset_case_analysis [get_ports scan_en]
 
-# The enable is free here, so it gets the scan ports' budget. The resets keep their bound from the
-# functional constraints, and a zero input delay gives their paths a start.
-set_input_delay {*}$outside -max 625 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+# The enable is free here, with a zero input delay: it is held static through shift and capture, and
+# the scan ports' budget of 625 ps left its 5,000-load tree a flow-only setup miss of 464 ps (run c07)
+# that repair then worked on. The resets keep their bound from the functional constraints, and a zero
+# input delay gives their paths a start.
+set_input_delay {*}$outside 0 [get_ports scan_en]
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$csr_outside 0 [get_ports csr_rst_n]

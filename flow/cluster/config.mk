@@ -14,14 +14,14 @@ export SDC_FILE = $(CLUSTER_FLOW_DIR)/cluster_flow.sdc
 export SYNTH_BLACKBOXES = engine
 
 # ENGINE VIEWS
-# Abstract of the placed engine: one LEF and a Liberty file for each corner.
+# The engine's hand-off views: its abstract, a Liberty file for each corner and its layout.
 export ENGINE_VIEWS ?= $(PROJECT_DIR)/build/engine/abstract
 export ENGINE_LEF = $(ENGINE_VIEWS)/engine.lef
 export ENGINE_SLOW_LIB = $(ENGINE_VIEWS)/engine_slow.lib
 export ENGINE_FAST_LIB = $(ENGINE_VIEWS)/engine_fast.lib
 export ADDITIONAL_LEFS = $(ENGINE_LEF)
 # The engine's own layout goes into the cluster's GDS. The SRAMs inside it are the kit's empty stubs.
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/engine/results/6_final.gds
+export ADDITIONAL_GDS = $(ENGINE_VIEWS)/engine.gds
 export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_LIBS = $(ENGINE_SLOW_LIB)
 

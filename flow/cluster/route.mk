@@ -6,3 +6,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the power grid analysis of the final report.
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW_DIR)/mesh_rc.tcl
+
+# REPAIR ON GLOBAL ROUTES
+# After global routing, slew, setup and hold are repaired once on the global routes' parasitics and the
+# design is routed globally again (flow/common/grt_repair.tcl). The margins allow for what detailed
+# routing took from the engine of run e06: setup fell about 85 ps and hold about 40 ps at FF from the tree
+# stage's repair to the routed sign-off, and slew missed on 405 pins.
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/grt_repair.tcl
+export GRT_REPAIR_SETUP_MARGIN = 30
+export GRT_REPAIR_HOLD_MARGIN = 15
+export GRT_REPAIR_SLEW_MARGIN = 20

@@ -79,3 +79,21 @@ proc insert_stage {name cell net loads x y} {
   [$inst findITerm A] connect $net
   return $inst
 }
+
+# Fails when a buffer or inverter fed from a clock net drives a net without loads, as a stage inserted for loads
+# that hung on two nets once left (run c07: wire15499).
+proc assert_clock_buffers_drive {block} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      # the tree builder's dummy loads leave their outputs unconnected
+      if {$net ne "NULL" && [llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0} {
+        error "clock buffer [$inst getName] drives a net with no load: [$net getName]"
+      }
+    }
+  }
+}

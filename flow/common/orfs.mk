@@ -21,3 +21,4 @@ do-abstract:
 .PHONY: do-picture
 do-picture:
 	$(OPENROAD_CMD) -no_splash $(COMMON_FLOW_DIR)/picture.tcl
+

@@ -5,12 +5,14 @@ export ENGINE_FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(ENGINE_FLOW_DIR)/clock_pre.tcl
 export POST_CTS_TCL = $(ENGINE_FLOW_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# SLVT buffers and clusters of up to 80 sinks within 100 um keep the levels to a minimum. The 174
-# clock gates set the depth, since every gated branch has a gate and a tree of its own below it.
+# SLVT buffers keep the levels to a minimum. The 174 clock gates set the depth, since every gated
+# branch has a gate and a tree of its own below it. Leaves of up to 80 sinks within 100 um slewed 52
+# to 159 ps at TT (run e06, limit 60 ps), 55 to 60 ps even where compact, so leaves hold 40 sinks
+# within 30 um.
 # Each gated tree's root would get a double-spaced rule, and those 174 root nets crowded the same
 # horizontal tracks as the coder's registers, so the tree keeps the default rule.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 80 \
-                  -sink_clustering_max_diameter 100 -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 40 \
+                  -sink_clustering_max_diameter 30 -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
                   -apply_ndr none
 
 # HOLD AND SETUP REPAIR

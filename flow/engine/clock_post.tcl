@@ -4,6 +4,10 @@ set ::clock_tree_built 1
 source $::env(ENGINE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# LEAF BALANCE
+# Ahead of the SRAM branch, whose lead counts from the flip-flops' mean.
+source $::env(ENGINE_FLOW_DIR)/leaf_balance.tcl
+
 # SRAM BRANCH
 source $::env(ENGINE_FLOW_DIR)/sram_clock.tcl
 # TIMING REPAIR

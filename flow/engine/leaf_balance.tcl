@@ -1,0 +1,87 @@
+# LEAF BALANCE
+# The tree builder balances the 174 gated branches against the free ones coarsely: the routed engine's
+# flip-flops were clocked over a 92 ps spread at SS (run e06), nearly all of the 100 ps that the
+# specification allows across both levels. Every leaf, a clock buffer or clock gate that drives
+# flip-flops, is timed by the mean arrival of its flip-flops; each leaf that is more than the tolerance
+# early against the target gets one small delay stage ahead of its clock input per round. The target
+# lies the allowed spread below the 99th percentile of the leaf means, so the latest flip-flops keep
+# their arrival and the early ones come up to the rest; the percentile keeps a few late leaves from
+# pulling the whole tree up. On the tree of run e06 the leaves lay from 268.8 to 357.2 ps, most of
+# them between 290 and 330 ps.
+source $::env(COMMON_FLOW_DIR)/clock_procs.tcl
+set leaf_spread 40.0                      ;# ps from the 99th percentile leaf mean to the target
+set leaf_percentile 0.99
+set leaf_tolerance 6.0                    ;# ps, about half a stage
+set leaf_rounds 6
+set leaf_stage_cell BUFx2_ASAP7_75t_L
+
+set block [ord::get_db_block]
+
+# Leaf means at SS: {driver instance name} -> mean arrival in ps.
+proc leaf_means {block} {
+  estimate_parasitics -placement
+  set sums [dict create]
+  set counts [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set name [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "register $name not found in the database"
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_name [[$driver getInst] getName]
+    if {![dict exists $sums $driver_name]} {
+      dict set sums $driver_name 0.0
+    }
+    dict set sums $driver_name [expr {[dict get $sums $driver_name] + [dict get $corners slow] * 1e12}]
+    dict incr counts $driver_name
+  }
+  set means [dict create]
+  dict for {name sum} $sums {
+    dict set means $name [expr {$sum / [dict get $counts $name]}]
+  }
+  return $means
+}
+
+# The clock input of a leaf driver: A of a buffer or inverter, CLK of a clock gate.
+proc leaf_clock_input {inst} {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+set stages 0
+for {set round 0} {$round <= $leaf_rounds} {incr round} {
+  set means [leaf_means $block]
+  set values [lsort -real [dict values $means]]
+  set latest [lindex $values end]
+  set earliest [lindex $values 0]
+  set high [lindex $values [expr {int(floor($leaf_percentile * ([llength $values] - 1)))}]]
+  set target [expr {$high - $leaf_spread}]
+  set early {}
+  dict for {name mean} $means {
+    if {$mean < $target - $leaf_tolerance} {
+      lappend early $name
+    }
+  }
+  puts [format "Leaf balance, round %d: %d leaves from %.1f to %.1f ps (99th percentile %.1f), target %.1f ps, %d early, %d stages so far" \
+    $round [dict size $means] $earliest $latest $high $target [llength $early] $stages]
+  if {[llength $early] == 0 || $round == $leaf_rounds} break
+  foreach name $early {
+    set driver [$block findInst $name]
+    set input [leaf_clock_input $driver]
+    if {$input eq "NULL"} {
+      error "leaf $name has no clock input"
+    }
+    lassign [location $driver] x y
+    insert_stage clock_leaf_delay_$stages $leaf_stage_cell [$input getNet] [list $input] $x $y
+    incr stages
+  }
+}
+puts "Leaf balance: $stages delay stages"
