@@ -137,6 +137,51 @@ tree on, the figures are those named in the row. DRC is the detailed router's co
      - 0 after 17 extra iterations
      - 0 (router)
      - 12.6% hold-buffer share
+   * - e07
+     - engine, M5 straps every 2.7 um, leaves of 40 within 30 um
+     - global route, stopped
+     - not read
+     - not read
+     - 2,085 hold buffers after the tree
+     - not read
+     - not run
+     -
+   * - e08
+     - e07 with the leaf balance
+     - detailed route, stopped
+     - not read
+     - not read
+     - 2,023 hold buffers after the tree
+     - not read
+     - not run
+     -
+   * - e09
+     - e08 with the repair on global routes
+     - GDS and ``signoff run`` (not finished when recorded)
+     - -11.8 (sign-off, SS)
+     - -15.1 over 2 endpoints
+     - -5.0 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 54.87%, 46,707 cells
+   * - c08
+     - cluster on the views of engine e06, trunk fix, hold margin 10 ps
+     - global route (trial)
+     - not read
+     - not read
+     - 2,383 hold buffers after the tree
+     - 0
+     - not run
+     -
+   * - c09
+     - c08 with the repair on global routes, views of engine e06
+     - GDS and ``signoff run`` (not finished when recorded), flat timing
+     - -4.6 (sign-off, SS); flat -76.9 inside the e06 engine
+     - -52.6 over 24 endpoints (sign-off)
+     - -2.1 (sign-off, FF); flat -3.6 (SS)
+     - 0
+     - 0 (router)
+     - 7.36% hold-buffer share, 29,950 cells
 
 Records:
 
@@ -146,3 +191,4 @@ Records:
 - `records/engine-clock.rst`: the engine's outline, clock tree and global route (e04 to e06)
 - `records/engine-signoff.rst`: the engine's first full sign-off run (e06)
 - `records/cluster-clock.rst`: the cluster's trunk and routing (c05 to c07)
+- `records/closure-first.rst`: the first closure round at both levels (e07 to e09, c08, c09)

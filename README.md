@@ -12,11 +12,12 @@ four in MX south of it.
 
 The design is **not signed off**.
 
-This milestone is the first full pass. The engine is routed to GDS with its clock tree, hold repair and hand-off
-views, and its full `signoff run` has been made. The cluster (run c07) is built through its designed clock trunk on
-views of the engine after its tree, not yet on the routed views, and reached GDS with no router violation at the end
-of the session; its own sign-off run and flat timing have no result yet. Where a figure below is not measured yet,
-the table says so.
+This milestone is the first full pass and a first closure round. Both levels are routed to GDS with no router
+violation: the engine in run e09 (new power grid, smaller clock leaves, leaf balance, repair on global routes) and
+the cluster in run c09, which was built on the hand-off views of the routed engine of run e06 (the engine of the
+first full pass, with its full sign-off run), not yet on e09's. The runs, their causes and fixes are in
+[runs/records/closure-first.rst](runs/records/closure-first.rst). Where a figure below is not measured yet, the table
+says so.
 
 RTL freeze: the RTL is frozen at commit 77880c0 (the merger's output lanes). Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -33,26 +34,34 @@ report, a review or a failing test.
 | engine to east port, every engine | at most 7, equal | 3 to the output lane, 6 to out_valid | `tests/latency/run.sh` |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 | engine 28 and 19, cluster 29 and 19 | `signoff run --only mutants` |
-| routing | no violation | engine 0 after 50 minutes, cluster 0 after 89 minutes of detailed routing | runs e06, c07 |
-| partition utilization | 54% | 54.1% (routed engine) | run e06, `scripts/shares.tcl` |
-| hold buffers | under 10% of cell area | engine 3.0%, top 12.6% (both routed) | runs e06, c07, `scripts/shares.tcl` |
-| SLVT share | at most 35% of cells | engine 13.1%; top 4.9% | runs e06, c07, `scripts/shares.tcl` |
-| channels between partitions | at most 12 um | 11.664 um (spine 43.2 um) | run c07, `scripts/shares.tcl` |
-| die outline | about twice as wide as tall | 686.4 x 341.3 um (2.01) | run c07 |
-| engine insertion at SS, flow estimate | budget 300 ps mean | 303 ps mean, SRAM pins 39.0 to 44.3 ps ahead | run e06, `make engine-cts` |
-| trunk to engine pins at SS, flow estimate | budget 250 ps | 273.7 to 276.2 ps at the taps | run c07, `make cluster-cts` |
-| top registers at SS, flow estimate | engine taps + 300 ps | 564.2 to 579.3 ps by tap, against 575.0 ps | run c07, `make cluster-cts` |
-| engine sign-off (`signoff run signoff/engine.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; ir, slack, clocks and electrical miss, all on signoff/pending | run e06 |
-| engine setup at SS, func | met | -76.9 ps, 8 endpoints | run e06, `signoff run` |
-| engine hold, SS / TT / FF | met | -3.6 / -19.2 / -31.9 ps (2, 17 and 51 endpoints) | run e06, `signoff run` |
-| engine clock latency and skew (its own registers) | 300 ps budget | 313.8 ps latency, 92.0 ps skew, 59.3 ps port skew | run e06, `signoff run` |
-| engine clock-pin slew at TT | at most 60 ps | 159 ps on 765 of 9,362 pins | run e06, `signoff run` |
+| routing | no violation | engine 0 after 62 minutes (e09), cluster 0 after 70 minutes (c09) | runs e09, c09 |
+| partition utilization | 54% | 54.87% (routed engine e09), 54.1% (e06) | run e09, `scripts/shares.tcl` |
+| hold buffers | under 10% of cell area | engine 4.10%, top 7.36% (both routed) | runs e09, c09, `scripts/shares.tcl` |
+| SLVT share | at most 35% of cells | engine 12.78%, top 5.62% | runs e09, c09, `scripts/shares.tcl` |
+| channels between partitions | at most 12 um | 11.664 um (spine 43.2 um) | run c09, `scripts/shares.tcl` |
+| die outline | about twice as wide as tall | 686.4 x 341.3 um (2.01) | run c09 |
+| cells | about 206,000 | 403,606 flat (engine 46,707, top 29,950) | runs e09, c09, `scripts/shares.tcl` |
+| engine insertion at SS, flow estimate | budget 300 ps mean | 312.2 ps mean after the leaf balance, SRAM pins 30.1 to 35.5 ps ahead | run e09, `make engine-cts` |
+| trunk to engine pins at SS, flow estimate | budget 250 ps | 273.9 to 276.4 ps at the taps | run c09, `make cluster-cts` |
+| top registers at SS, flow estimate | engine taps + 300 ps | 565.0 to 581.2 ps by tap, against 575.1 ps | run c09, `make cluster-cts` |
+| engine sign-off (`signoff run signoff/engine.toml`) | SIGNOFF PASS | not finished when this was written (run e09); the checks read so far are in runs/index.rst | run e09 |
+| engine setup at SS, func | met | -11.8 ps, 2 endpoints (to an SRAM's write data) | run e09, `signoff run` |
+| engine hold at FF | met | -5.0 ps, 29 endpoints (to an SRAM's write address) | run e09, `signoff run` |
+| engine slew | 320 ps | 60 pins over at SS, 19 at TT, 18 at FF | run e09, `signoff run` |
+| engine clock-pin slew at TT | at most 60 ps | 159 ps on 765 pins in e06; e09 not read yet | run e06, `signoff run` |
+| static IR drop | 3% a rail (0.5% engine, 2.5% top) | engine VSS 0.888% in e06, e09 not read yet; top not read yet | run e06, `signoff run` |
+| engine DRC, LVS, equivalence, gate simulation | clean | e06: pass; e09: LVS (traced) and equivalence pass, the rest not read yet | runs e06, e09 |
+| cluster sign-off (`signoff run signoff/cluster.toml`) | SIGNOFF PASS | not finished when this was written (run c09, engine views of e06); 19 checks read, see runs/index.rst | run c09 |
+| cluster setup at SS / hold at FF | met | -4.6 ps (24 endpoints) / -2.1 ps (1 endpoint, the core reset synchronizer) | run c09, `signoff run` |
+| cluster slew / clock-pin slew | 320 ps / 60 ps at TT | 12 pins at SS, 18 at FF / 126.7 ps on the reset synchronizer's 2 flip-flops | run c09, `signoff run` |
+| cluster gate simulation | pass | fails: an engine write-queue assertion fires in every test (cause not read) | run c09, `signoff run` |
+| flat timing, func, SS | met | setup -76.9 ps (inside the e06 engine), hold -3.6 ps | run c09 with engine e06, `scripts/flat_timing.sh` |
+| flat timing, shift, SS | met | setup +682.4 ps, hold +6.0 ps | run c09 with engine e06, `scripts/flat_timing.sh` |
+| flat timing at FF | met | not finished when this was written | `scripts/flat_timing.sh` |
+| insertion across both levels at SS | at most 600 ps | 640.3 ps to the latest flip-flop (engines 511.8 to 640.3, top 507.3 to 607.4) | run c09 with engine e06, `scripts/flat_timing.sh` |
+| skew across both levels at SS | at most 100 ps | clk 133.0 ps (118.5 inside each engine of e06, 100.1 at the top), csr_clk 116.0 ps | run c09 with engine e06, `scripts/flat_timing.sh` |
+| scan shift through every chain | every chain | pass: engine e09's 4 chains (2,340 and 2,341 flip-flops); cluster c09's 16 clk chains (4,935 to 4,938) and its csr_clk chain (231) | runs e09, c09, `tests/scan/run.sh` |
 | engine power (workload, TT) | | 48.4 mW, 37.0 mW of it in the SRAMs (estimate) | run e06, `signoff run` |
-| engine DRC, LVS, equivalence, gate simulation | clean | pass (DRC on 48 of 240 windows; SRAMs as LEF black boxes) | run e06, `signoff run` |
-| insertion, skew across both levels (flat) | 600 ps, 100 ps | not measured: flat timing stopped on a trunk repeater that drives nothing (signoff/pending) | run c07, `scripts/flat_timing.sh` |
-| flat timing, both modes, SS and FF | met | not measured, as above | run c07, `scripts/flat_timing.sh` |
-| scan shift through every chain | every chain | pass on the routed netlists: the engine's 4 chains (2,340 and 2,341 flip-flops), the cluster's 16 clk chains (4,935 to 4,938) and its csr_clk chain (231) | runs e06, c07, `tests/scan/run.sh` |
-| static IR drop | 3% a rail (0.5% engine, 2.5% top) | engine VSS 0.888%, VDD within 0.5%; top not run | run e06, `signoff run` |
 
 The flow estimates are read with placement parasitics in the flow's own session. Figures from the SRAM's typical-only
 view are estimates. The runs are recorded in [runs/](runs/index.rst).
@@ -64,24 +73,22 @@ Closed: the specification, interface and review table; the reference and cycle m
 through routing, GDS and its views; the cluster's die derived from the engine outline at 2.01:1.
 
 Open:
-- The engine misses its sign-off in four checks (signoff/pending): slew after routing (405 pins at SS), setup at SS
-  (-76.9 ps), hold at every corner (-31.9 ps at FF), clock-pin slew at TT (159 ps) and the VSS drop (0.888%).
-  Repair on global-route parasitics was skipped in both levels because its incremental route did not end, so the
-  next work is a scripted ECO on the routed engine (repair_design, setup and hold) and smaller leaf clusters.
-- The cluster reached GDS at the end of this session (run c07). Its sign-off run was stopped with the session after
-  nine checks had passed and five had failed (slew, setup at SS -75.4 ps, hold -27.0 ps at FF, 147 crossings with no
-  entry, and the engine LEF it was built with); the rest have no verdict (signoff/pending). Flat timing
-  across both levels stopped on its own check, because a repeater that the tree builder put on the trunk drives
-  nothing (most likely left so by balance.tcl's delay stages, not confirmed); the flat insertion and skew figures
-  are therefore not measured. The
-  figures marked "flow estimate" are the flow's own.
-- The top's hold buffers after its tree are 12.6% of its cell area, over the 10% limit, and the trunk takes 274 to
-  276 ps to the engine taps, over its 250 ps budget.
-- The flow constraints give `scan_en` a 625 ps input delay against the functional clock, which makes its paths to
-  the engines fail setup in the flow only (runs/records/cluster-clock.rst); its flow delay should be 0.
-- The engine has 45,180 cells routed against the 24,000-cell estimate, so the cluster holds about 394,000 cells
-  against the 206,000 of the requirements. ENGINES stays 8, because fewer engines cannot sustain 7 samples a cycle
-  (runs/records/first-synthesis.rst).
+- Engine e09 (signoff/pending): slew on 60 pins at SS, setup -11.8 ps and hold -5.0 ps at FF on SRAM pins (whose
+  view is typical only), utilization 54.87% against 54%. Its clock-pin slew and IR figures were not read when this
+  was written. Repair after detailed routing is not in the flow: a router started on the routed database in a new
+  session routed every net again over the old wires, and repair in the router's own session crashed on a test;
+  the flow repairs on the global routes' parasitics instead (runs/records/closure-first.rst).
+- Cluster c09 was built on the views of engine e06, not e09, and its sign-off run was not finished when this was
+  written: setup -4.6 ps, hold -2.1 ps at FF (the core reset synchronizer), slew on 12 pins, clock-pin slew 126.7 ps on
+  the reset synchronizer's two flip-flops, the gate simulation fails on an engine write-queue assertion (cause not
+  read), and equivalence reads the engines' rewired scan_in pins as different (a 'tool:' row: the configuration
+  cannot name them as inserted).
+- Flat timing (c09 with engine e06) misses insertion (640.3 ps to the latest flip-flop, limit 600) and skew (133.0 ps
+  on clk, 116.0 ps on csr_clk, limit 100): the e06 engine's own spread is 118.5 ps, before the leaf balance of e09,
+  and the trunk takes 274 to 276 ps against its 250 ps budget. Flat setup at SS in func is -76.9 ps, inside the e06
+  engine.
+- The design holds 403,606 cells flat (engine 46,707, top 29,950) against the 206,000 of the requirements. ENGINES
+  stays 8, because fewer engines cannot sustain 7 samples a cycle (runs/records/first-synthesis.rst).
 - A tile longer than one record continues in further records, so the requirement's contiguous length-headed tile
   record is not met as written (see *Dieppe-ICE specification*, section Records and merger).
 - The record request reaches out_valid at the east port 10 edges after it is raised (7 to the output lane).
@@ -103,17 +110,20 @@ The test command, which CI runs, is:
 
 It runs the model self-tests, `signoff run` with `--only lock,design,bench,coverage,mutants` on both levels, the
 project's latency and reset checks, the engine through global placement with its floorplan and scan target check,
-the engine's views from that placement, the cluster's synthesis, and `signoff run --early` on both levels. On a
-clean clone with an empty HOME it ended with `12 passed, 0 failed` after 50 minutes at four threads on a loaded
-machine, 17 of them in the engine's placement.
+the engine's views from that placement, the cluster's synthesis, and `signoff run --early` on both levels, with
+the flow at eight threads. On a clean clone with an empty HOME it ended with `12 passed, 0 failed` after 50 minutes
+at four threads on a loaded machine (commit fb54954); the run on this milestone's flow is recorded in
+runs/index.rst.
 
 `make signoff` rebuilds both levels to GDS, writes the engine's views, runs `signoff` on each level and the project's
 own checks: the scan shift simulation (`tests/scan/run.sh`), flat timing with the insertion and skew report
 (`scripts/flat_timing.sh`), the hold-buffer, SLVT, utilization and channel figures (`scripts/shares.tcl`), the
 latency check and the four-state reset simulation. It takes hours and runs outside CI. The stages are
 `engine-synth`, `engine-floorplan`, `engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-final` and
-`engine-abstract`, and the same for `cluster-`. A stage is redone when the content of its inputs, the tool versions
-or the thread count change. Build outputs go to `build/`.
+`engine-abstract`, and the same for `cluster-`. Global routing at both levels ends with one repair on the global
+routes' parasitics and a second global route (`flow/common/grt_repair.tcl`). A stage is redone when the content
+of its inputs, the tool versions or the thread count change; the recorded runs use eight threads. Build outputs go
+to `build/`.
 
 ## Layout of the repository
 
