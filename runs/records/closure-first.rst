@@ -76,3 +76,63 @@ Runs
 - e09: e08 with the repair on global routes, to GDS.
 - c08: the cluster on the e06 views with the trunk fix, hold margin and scan enable delay, to global routing.
 - c09: c08 with the repair on global routes, to GDS, on the views of the e06 engine.
+
+Sign-off excerpts
+=================
+
+``signoff run signoff/engine.toml`` on e09 (four cores)::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 60 pins over; worst place8280/A 0.5742 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/SS: -0.011844 ns (at least 0), beat_first$_SDFF_PN0_/QN to tile_buffer.bank[6].tile_bank.memory/wdata_in[46]; 2 of 21202 endpoints miss
+            fail hold/func/FF: -0.005012 ns (at least 0), write_queue.queued_address[0]$_SDFF_PN0_/QN to tile_buffer.bank[0].tile_bank.memory/waddr_in[0]; 29 of 21202 endpoints miss
+    OPEN  clocks       8 of 10 items passed
+            fail slew/func/TT: 304.2 ps (at most 60), fill_writer.count_rotate[1]$_SDFF_PN0_/CLK; 7 of 9362 pins over
+    FAIL  ir           2 of 3 items passed   (the e06 VSS row no longer fails: VDD 0.33%, VSS 0.28%)
+    FAIL  record       12 of 15 items passed (runs/signoff.csv holds e06's figures)
+    SIGNOFF FAIL engine (not signed off): 24 passed; failed: ir, record; open: slack, clocks, electrical
+
+``signoff run signoff/cluster.toml -D engine_views=...`` on c09 with the views of engine e06 (six cores), as far as
+it had come when this was written::
+
+    OPEN  electrical   9 of 13 items passed   (12 pins over at SS, 18 at FF)
+    OPEN  slack        27 of 30 items passed  (setup -4.6 ps on 24 endpoints; hold -2.1 ps at FF on 1)
+    FAIL  equiv        5 of 6 items passed    (16 engine scan_in pins rewired by the scan stitch)
+    FAIL  clocks       14 of 16 items passed  (126.69 ps at TT on the core reset synchronizer's 2 flip-flops)
+    FAIL  macros       7 of 8 items passed    (the pending row for the engine LEF no longer fails)
+    FAIL  gatesim      0 of 22 items passed   (write_queue.sv:234 assertion in engine n2)
+    FAIL  rtl          4 of 6 items passed    (12 converter registers undecided; the engine scan_in pins)
+    FAIL  ir           0 of 2 items passed    (VDD 2.5204%, VSS 3.1594%, at most 2.5)
+    PASS  lock, size, placement, structure, design, grid, parasitics, corners, bench, constrained, exceptions, sdc,
+          crossings, coverage, power, routing, lvs, mutants
+
+Flat timing
+===========
+
+``scripts/flat_timing.sh --engine-results`` (the e06 engine) on c09, extracted parasitics, propagated clocks::
+
+    corner mode    setup WNS  setup TNS  hold WNS   hold TNS  ... insertion  skew  timing clock
+    ss     func       -76.9    -4090.3      -3.6      -55.6  ...    640.3   133.0  FAIL   FAIL
+    ss     shift      682.4        0.0       6.0        0.0  ...        -       -  PASS   PASS
+    ff     func       221.4        0.0     -32.4    -4353.6  ...    484.7   111.5  FAIL   FAIL
+    ff     shift      973.4        0.0     -20.3    -1449.7  ...        -       -  FAIL   PASS
+
+The setup and hold misses lie inside the engines, as in the e06 engine's own sign-off (setup -76.9 ps at SS, hold
+-31.9 ps at FF); through the engines' fill and result pins the worst hold is -1.4 ps at FF. The engines' own spread
+at SS is 118.5 ps, the top's 100.1 ps, and csr_clk's 116.0 ps over its 233 flip-flops.
+
+Own checks
+==========
+
+``scripts/shares.tcl`` on e09 and c09::
+
+    level             cells      std um2     hold   hold %       SLVT   SLVT %  verdict
+    engine            46707       7652.9     4308     4.10       5969    12.78     pass
+    cluster           29950       4284.5     4328     7.36       1684     5.62     pass
+    flat (8+1)       403606      65507.6    38792     4.32      49436    12.25     pass
+    engine utilization 54.87% (target 54%) FAIL
+    spine 43.200 um between the rows, widest channel 11.664 um (limit 12.0 um)
+
+``tests/scan/run.sh``: SCAN PASS on the e09 engine (4 chains) and on c09 (16 clk chains of 4,935 to 4,938
+flip-flops through the e06 engine netlist, and the csr_clk chain of 231).

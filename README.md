@@ -44,20 +44,20 @@ report, a review or a failing test.
 | engine insertion at SS, flow estimate | budget 300 ps mean | 312.2 ps mean after the leaf balance, SRAM pins 30.1 to 35.5 ps ahead | run e09, `make engine-cts` |
 | trunk to engine pins at SS, flow estimate | budget 250 ps | 273.9 to 276.4 ps at the taps | run c09, `make cluster-cts` |
 | top registers at SS, flow estimate | engine taps + 300 ps | 565.0 to 581.2 ps by tap, against 575.1 ps | run c09, `make cluster-cts` |
-| engine sign-off (`signoff run signoff/engine.toml`) | SIGNOFF PASS | not finished when this was written (run e09); the checks read so far are in runs/index.rst | run e09 |
+| engine sign-off (`signoff run signoff/engine.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS traced, equivalence, gate simulation, mutants among them); slack, clocks and electrical miss (signoff/pending); ir failed only on the stale e06 VSS row, now removed; record fails on the e06 figures in runs/signoff.csv | run e09 |
 | engine setup at SS, func | met | -11.8 ps, 2 endpoints (to an SRAM's write data) | run e09, `signoff run` |
 | engine hold at FF | met | -5.0 ps, 29 endpoints (to an SRAM's write address) | run e09, `signoff run` |
 | engine slew | 320 ps | 60 pins over at SS, 19 at TT, 18 at FF | run e09, `signoff run` |
-| engine clock-pin slew at TT | at most 60 ps | 159 ps on 765 pins in e06; e09 not read yet | run e06, `signoff run` |
-| static IR drop | 3% a rail (0.5% engine, 2.5% top) | engine VSS 0.888% in e06, e09 not read yet; top not read yet | run e06, `signoff run` |
-| engine DRC, LVS, equivalence, gate simulation | clean | e06: pass; e09: LVS (traced) and equivalence pass, the rest not read yet | runs e06, e09 |
+| engine clock-pin slew at TT | at most 60 ps | 304.2 ps on 7 of 9,362 pins (e06: 159 ps on 765) | run e09, `signoff run` |
+| static IR drop | 3% a rail (0.5% engine, 2.5% top) | engine e09: VDD 0.33%, VSS 0.28% (e06: VSS 0.888%); top (c09 with the e06 engine): VDD 2.52%, VSS 3.16% | runs e09, c09, `signoff run` |
+| engine DRC, LVS, equivalence, gate simulation | clean | pass (LVS traced; SRAMs as LEF black boxes) | run e09, `signoff run` |
 | cluster sign-off (`signoff run signoff/cluster.toml`) | SIGNOFF PASS | not finished when this was written (run c09, engine views of e06); 19 checks read, see runs/index.rst | run c09 |
 | cluster setup at SS / hold at FF | met | -4.6 ps (24 endpoints) / -2.1 ps (1 endpoint, the core reset synchronizer) | run c09, `signoff run` |
 | cluster slew / clock-pin slew | 320 ps / 60 ps at TT | 12 pins at SS, 18 at FF / 126.7 ps on the reset synchronizer's 2 flip-flops | run c09, `signoff run` |
 | cluster gate simulation | pass | fails: an engine write-queue assertion fires in every test (cause not read) | run c09, `signoff run` |
 | flat timing, func, SS | met | setup -76.9 ps (inside the e06 engine), hold -3.6 ps | run c09 with engine e06, `scripts/flat_timing.sh` |
 | flat timing, shift, SS | met | setup +682.4 ps, hold +6.0 ps | run c09 with engine e06, `scripts/flat_timing.sh` |
-| flat timing at FF | met | not finished when this was written | `scripts/flat_timing.sh` |
+| flat timing, func, FF | met | setup +221.4 ps, hold -32.4 ps (inside the e06 engine, whose own FF hold was -31.9 ps) | run c09 with engine e06, `scripts/flat_timing.sh` |
 | insertion across both levels at SS | at most 600 ps | 640.3 ps to the latest flip-flop (engines 511.8 to 640.3, top 507.3 to 607.4) | run c09 with engine e06, `scripts/flat_timing.sh` |
 | skew across both levels at SS | at most 100 ps | clk 133.0 ps (118.5 inside each engine of e06, 100.1 at the top), csr_clk 116.0 ps | run c09 with engine e06, `scripts/flat_timing.sh` |
 | scan shift through every chain | every chain | pass: engine e09's 4 chains (2,340 and 2,341 flip-flops); cluster c09's 16 clk chains (4,935 to 4,938) and its csr_clk chain (231) | runs e09, c09, `tests/scan/run.sh` |
@@ -74,15 +74,16 @@ through routing, GDS and its views; the cluster's die derived from the engine ou
 
 Open:
 - Engine e09 (signoff/pending): slew on 60 pins at SS, setup -11.8 ps and hold -5.0 ps at FF on SRAM pins (whose
-  view is typical only), utilization 54.87% against 54%. Its clock-pin slew and IR figures were not read when this
-  was written. Repair after detailed routing is not in the flow: a router started on the routed database in a new
+  view is typical only), utilization 54.87% against 54%. Its VSS drop is now 0.28% (e06: 0.888%); clock-pin slew misses on 7 pins
+  (304.2 ps at TT), and runs/signoff.csv still holds e06's figures. Repair after detailed routing is not in the flow: a router started on the routed database in a new
   session routed every net again over the old wires, and repair in the router's own session crashed on a test;
   the flow repairs on the global routes' parasitics instead (runs/records/closure-first.rst).
 - Cluster c09 was built on the views of engine e06, not e09, and its sign-off run was not finished when this was
   written: setup -4.6 ps, hold -2.1 ps at FF (the core reset synchronizer), slew on 12 pins, clock-pin slew 126.7 ps on
   the reset synchronizer's two flip-flops, the gate simulation fails on an engine write-queue assertion (cause not
-  read), and equivalence reads the engines' rewired scan_in pins as different (a 'tool:' row: the configuration
-  cannot name them as inserted).
+  read), equivalence and the RTL comparison read the engines' rewired scan_in pins as different (a 'tool:' row: the
+  configuration cannot name them as inserted), 12 converter registers are undecided in the RTL comparison, and the
+  top's IR drop is 2.52% (VDD) and 3.16% (VSS) against 2.5%.
 - Flat timing (c09 with engine e06) misses insertion (640.3 ps to the latest flip-flop, limit 600) and skew (133.0 ps
   on clk, 116.0 ps on csr_clk, limit 100): the e06 engine's own spread is 118.5 ps, before the leaf balance of e09,
   and the trunk takes 274 to 276 ps against its 250 ps budget. Flat setup at SS in func is -76.9 ps, inside the e06
