@@ -113,8 +113,8 @@ It runs the model self-tests, `signoff run` with `--only lock,design,bench,cover
 project's latency and reset checks, the engine through global placement with its floorplan and scan target check,
 the engine's views from that placement, the cluster's synthesis, and `signoff run --early` on both levels, with
 the flow at eight threads. On a clean clone with an empty HOME it ended with `12 passed, 0 failed` after 50 minutes
-at four threads on a loaded machine (commit fb54954); the run on this milestone's flow is recorded in
-runs/index.rst.
+at four threads on a loaded machine (commit fb54954), and again after 49.5 minutes on commit aec30a4, with the flow
+at eight threads beside two sign-off runs.
 
 `make signoff` rebuilds both levels to GDS, writes the engine's views, runs `signoff` on each level and the project's
 own checks: the scan shift simulation (`tests/scan/run.sh`), flat timing with the insertion and skew report
