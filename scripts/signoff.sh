@@ -4,6 +4,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# The flow's stages run at the thread count of the recorded runs, since results and stage stamps
+# depend on it; the sign-off runs may use another.
+flow_cores=${FLOW_CORES:-8}
 cores=${SIGNOFF_CORES:-8}
 source scripts/steps.sh
 
@@ -11,7 +14,9 @@ source scripts/steps.sh
 signoff_step() {
     local config=$1
     local log=$2
-    signoff run "$config" -j "$cores" | tee "$log"
+    local jobs=$3
+    signoff run "$config" -j "$jobs" > "$log" 2>&1
+    cat "$log"
     grep -q '^SIGNOFF PASS' "$log"
 }
 
@@ -24,14 +29,19 @@ bumps_current() {
 mkdir -p build/signoff-logs
 
 # BUILD
-step engine-gds make --no-print-directory engine-final NUM_CORES="$cores"
-step engine-views make --no-print-directory engine-abstract NUM_CORES="$cores"
-step cluster-gds make --no-print-directory cluster-final NUM_CORES="$cores"
+step engine-gds make --no-print-directory engine-final NUM_CORES="$flow_cores"
+step engine-views make --no-print-directory engine-abstract NUM_CORES="$flow_cores"
+step cluster-gds make --no-print-directory cluster-final NUM_CORES="$flow_cores"
 step bump-map bumps_current
 
 # SIGN-OFF
-step engine-signoff signoff_step signoff/engine.toml build/signoff-logs/engine.log
-step cluster-signoff signoff_step signoff/cluster.toml build/signoff-logs/cluster.log
+# The two runs go side by side, the engine's on half the cores: it takes under half an hour, the
+# cluster's hours, most of them in drc.
+signoff_step signoff/engine.toml build/signoff-logs/engine.log $(( (cores + 1) / 2 )) > build/signoff-logs/engine.out &
+engine_signoff=$!
+step cluster-signoff signoff_step signoff/cluster.toml build/signoff-logs/cluster.log "$cores"
+step engine-signoff wait "$engine_signoff"
+cat build/signoff-logs/engine.out
 
 # OWN CHECKS
 step scan-shift tests/scan/run.sh

@@ -71,11 +71,14 @@ output_ns = [0.0, 4.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# The engines' scan_in pins are rewired by the stitch, which runs each chain through the top's own scan
+# flip-flops; with scan_en at 0 the engines do not read them, so the comparison holds them at 0. The scan
+# shift simulation (tests/scan/run.sh --level cluster) tests the rewired chains.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "engine_*.partition/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan flip-flops are swapped in and stitched with the engine chains by the flow after synthesis"
+reason = "the top's scan flip-flops are swapped in and stitched with the engine chains by the flow after synthesis, which rewires the engines' scan_in pins"
 
 # CLOCK-DOMAIN CROSSINGS
 # The crossings of the specification's Clocking and reset section: the bound transfer from csr_clk to clk

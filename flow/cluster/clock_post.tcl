@@ -4,6 +4,13 @@ set ::clock_tree_built 1
 source $::env(CLUSTER_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# FAR SINKS
+# A register that the tree builder left far from its driver gets a repeater halfway, ahead of the
+# balance, which then counts its delay.
+source $::env(COMMON_FLOW_DIR)/clock_procs.tcl
+source $::env(COMMON_FLOW_DIR)/far_sinks.tcl
+repeat_far_clock_sinks [ord::get_db_block] BUFx4_ASAP7_75t_SL 40
+
 # TRUNK BALANCE
 source $::env(CLUSTER_FLOW_DIR)/balance.tcl
 # TIMING REPAIR

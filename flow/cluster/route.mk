@@ -11,8 +11,9 @@ export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW_DIR)/mesh_rc.tcl
 # After global routing, slew, setup and hold are repaired once on the global routes' parasitics and the
 # design is routed globally again (flow/common/grt_repair.tcl). The margins allow for what detailed
 # routing took from the engine of run e06: setup fell about 85 ps and hold about 40 ps at FF from the tree
-# stage's repair to the routed sign-off, and slew missed on 405 pins.
+# stage's repair to the routed sign-off, and slew missed on 405 pins. The cluster's slew margin is 30%:
+# at 20% (run c09), 12 pins still missed at SS after detailed routing, the worst by 8%.
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/grt_repair.tcl
 export GRT_REPAIR_SETUP_MARGIN = 30
 export GRT_REPAIR_HOLD_MARGIN = 15
-export GRT_REPAIR_SLEW_MARGIN = 20
+export GRT_REPAIR_SLEW_MARGIN = 30
