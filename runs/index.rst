@@ -182,6 +182,33 @@ tree on, the figures are those named in the row. DRC is the detailed router's co
      - 0
      - 0 (router)
      - 7.36% hold-buffer share, 29,950 cells
+   * - e10a
+     - e09 with the engine RTL's checks armed on the first reset, far-sink clock repeaters, wider repair margins (trial)
+     - global route, failed
+     - not read
+     - not read
+     - not read
+     - 162 (GRT-0116)
+     - not run
+     - 40,600 cells after synthesis (e09: 40,322)
+   * - e10b
+     - e10a without the RTL change (trial)
+     - global route after the repair, failed
+     - -17.3 before the repair (global routes)
+     - not read
+     - -14.8 before the repair; 2,453 hold buffers at a 25 ps margin
+     - 272 (GRT-0116)
+     - not run
+     - +5.9% cell area at the repair
+   * - c10
+     - c09's flow with far-sink clock repeaters and a 30% slew margin, on the views of the routed engine e09
+     - GDS, ``make signoff`` (both levels' ``signoff run``, flat timing, own checks)
+     - met (sign-off, SS); flat -9.7 inside engine n2
+     - 0 (sign-off)
+     - -5.0 (sign-off, FF); flat -8.0 (FF, func)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 5.82% hold-buffer share, 29,118 cells
 
 Records:
 
@@ -192,3 +219,5 @@ Records:
 - `records/engine-signoff.rst`: the engine's first full sign-off run (e06)
 - `records/cluster-clock.rst`: the cluster's trunk and routing (c05 to c07)
 - `records/closure-first.rst`: the first closure round at both levels (e07 to e09, c08, c09)
+- `records/closure-second.rst`: the cluster on the routed engine's views (c10), ``make signoff``, and two engine
+  trials (e10a, e10b)

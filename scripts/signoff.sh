@@ -15,8 +15,7 @@ signoff_step() {
     local config=$1
     local log=$2
     local jobs=$3
-    signoff run "$config" -j "$jobs" > "$log" 2>&1
-    cat "$log"
+    signoff run "$config" -j "$jobs" 2>&1 | tee "$log"
     grep -q '^SIGNOFF PASS' "$log"
 }
 
@@ -35,13 +34,11 @@ step cluster-gds make --no-print-directory cluster-final NUM_CORES="$flow_cores"
 step bump-map bumps_current
 
 # SIGN-OFF
-# The two runs go side by side, the engine's on half the cores: it takes under half an hour, the
-# cluster's hours, most of them in drc.
-signoff_step signoff/engine.toml build/signoff-logs/engine.log $(( (cores + 1) / 2 )) > build/signoff-logs/engine.out &
-engine_signoff=$!
+# The engine's run goes first: the cluster's levels check reads the engine run's report under
+# build/signoff, which a run empties when it starts. Run side by side (run c10), the cluster's run found
+# no report and failed levels.
+step engine-signoff signoff_step signoff/engine.toml build/signoff-logs/engine.log "$cores"
 step cluster-signoff signoff_step signoff/cluster.toml build/signoff-logs/cluster.log "$cores"
-step engine-signoff wait "$engine_signoff"
-cat build/signoff-logs/engine.out
 
 # OWN CHECKS
 step scan-shift tests/scan/run.sh

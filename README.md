@@ -14,10 +14,11 @@ The design is **not signed off**.
 
 This milestone is the first full pass and a first closure round. Both levels are routed to GDS with no router
 violation: the engine in run e09 (new power grid, smaller clock leaves, leaf balance, repair on global routes) and
-the cluster in run c09, which was built on the hand-off views of the routed engine of run e06 (the engine of the
-first full pass, with its full sign-off run), not yet on e09's. The runs, their causes and fixes are in
-[runs/records/closure-first.rst](runs/records/closure-first.rst). Where a figure below is not measured yet, the table
-says so.
+the cluster in run c10, built on the hand-off views of the routed e09 engine. `make signoff` ran on that build (it
+kept every stage, whose inputs were unchanged) and ran both levels' sign-off, the bump map comparison and the
+project's own checks but flat timing, which was run by hand on the same build. The runs, their causes and fixes are in
+[runs/records/closure-first.rst](runs/records/closure-first.rst) and
+[runs/records/closure-second.rst](runs/records/closure-second.rst).
 
 RTL freeze: the RTL is frozen at commit 77880c0 (the merger's output lanes). Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -34,33 +35,33 @@ report, a review or a failing test.
 | engine to east port, every engine | at most 7, equal | 3 to the output lane, 6 to out_valid | `tests/latency/run.sh` |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 | engine 28 and 19, cluster 29 and 19 | `signoff run --only mutants` |
-| routing | no violation | engine 0 after 62 minutes (e09), cluster 0 after 70 minutes (c09) | runs e09, c09 |
+| routing | no violation | engine 0 after 62 minutes (e09), cluster 0 after 48 minutes (c10) | runs e09, c10 |
 | partition utilization | 54% | 54.87% (routed engine e09), 54.1% (e06) | run e09, `scripts/shares.tcl` |
-| hold buffers | under 10% of cell area | engine 4.10%, top 7.36% (both routed) | runs e09, c09, `scripts/shares.tcl` |
-| SLVT share | at most 35% of cells | engine 12.78%, top 5.62% | runs e09, c09, `scripts/shares.tcl` |
-| channels between partitions | at most 12 um | 11.664 um (spine 43.2 um) | run c09, `scripts/shares.tcl` |
-| die outline | about twice as wide as tall | 686.4 x 341.3 um (2.01) | run c09 |
-| cells | about 206,000 | 403,606 flat (engine 46,707, top 29,950) | runs e09, c09, `scripts/shares.tcl` |
+| hold buffers | under 10% of cell area | engine 4.10%, top 5.82% (both routed) | runs e09, c10, `scripts/shares.tcl` |
+| SLVT share | at most 35% of cells | engine 12.78%, top 5.92% | runs e09, c10, `scripts/shares.tcl` |
+| channels between partitions | at most 12 um | 11.664 um (spine 43.2 um) | run c10, `scripts/shares.tcl` |
+| die outline | about twice as wide as tall | 686.4 x 341.3 um (2.01) | run c10 |
+| cells | about 206,000 | 402,774 flat (engine 46,707, top 29,118) | runs e09, c10, `scripts/shares.tcl` |
 | engine insertion at SS, flow estimate | budget 300 ps mean | 312.2 ps mean after the leaf balance, SRAM pins 30.1 to 35.5 ps ahead | run e09, `make engine-cts` |
-| trunk to engine pins at SS, flow estimate | budget 250 ps | 273.9 to 276.4 ps at the taps | run c09, `make cluster-cts` |
-| top registers at SS, flow estimate | engine taps + 300 ps | 565.0 to 581.2 ps by tap, against 575.1 ps | run c09, `make cluster-cts` |
-| engine sign-off (`signoff run signoff/engine.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS traced, equivalence, gate simulation, mutants among them); slack, clocks and electrical miss (signoff/pending); ir failed only on the stale e06 VSS row, now removed; record fails on the e06 figures in runs/signoff.csv | run e09 |
+| trunk to engine pins at SS, flow estimate | budget 250 ps | 274.2 to 276.7 ps at the taps | run c10, `make cluster-cts` |
+| top registers at SS, flow estimate | engine taps + 300 ps | 566.4 to 582.4 ps by tap, against 575.5 ps | run c10, `make cluster-cts` |
+| engine sign-off (`signoff run signoff/engine.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (DRC, LVS traced, equivalence, gate simulation, mutants, IR and record among them); slack, clocks and electrical are open (signoff/pending) | run e09, `make signoff` |
 | engine setup at SS, func | met | -11.8 ps, 2 endpoints (to an SRAM's write data) | run e09, `signoff run` |
 | engine hold at FF | met | -5.0 ps, 29 endpoints (to an SRAM's write address) | run e09, `signoff run` |
 | engine slew | 320 ps | 60 pins over at SS, 19 at TT, 18 at FF | run e09, `signoff run` |
 | engine clock-pin slew at TT | at most 60 ps | 304.2 ps on 7 of 9,362 pins (e06: 159 ps on 765) | run e09, `signoff run` |
-| static IR drop | 3% a rail (0.5% engine, 2.5% top) | engine e09: VDD 0.33%, VSS 0.28% (e06: VSS 0.888%); top (c09 with the e06 engine): VDD 2.52%, VSS 3.16% | runs e09, c09, `signoff run` |
+| static IR drop | 3% a rail (0.5% engine, 2.5% top) | engine e09: VDD 0.33%, VSS 0.28%; top (c10 on the e09 views, engines at their run's power): VDD 2.55%, VSS 3.19% (c09 on the e06 views: 2.52%, 3.16%) | runs e09, c10, `signoff run` |
 | engine DRC, LVS, equivalence, gate simulation | clean | pass (LVS traced; SRAMs as LEF black boxes) | run e09, `signoff run` |
-| cluster sign-off (`signoff run signoff/cluster.toml`) | SIGNOFF PASS | not finished when this was written (run c09, engine views of e06); 19 checks read, see runs/index.rst | run c09 |
-| cluster setup at SS / hold at FF | met | -4.6 ps (24 endpoints) / -2.1 ps (1 endpoint, the core reset synchronizer) | run c09, `signoff run` |
-| cluster slew / clock-pin slew | 320 ps / 60 ps at TT | 12 pins at SS, 18 at FF / 126.7 ps on the reset synchronizer's 2 flip-flops | run c09, `signoff run` |
-| cluster gate simulation | pass | fails: an engine write-queue assertion fires in every test (cause not read) | run c09, `signoff run` |
-| flat timing, func, SS | met | setup -76.9 ps (inside the e06 engine), hold -3.6 ps | run c09 with engine e06, `scripts/flat_timing.sh` |
-| flat timing, shift, SS | met | setup +682.4 ps, hold +6.0 ps | run c09 with engine e06, `scripts/flat_timing.sh` |
-| flat timing, func, FF | met | setup +221.4 ps, hold -32.4 ps (inside the e06 engine, whose own FF hold was -31.9 ps) | run c09 with engine e06, `scripts/flat_timing.sh` |
-| insertion across both levels at SS | at most 600 ps | 640.3 ps to the latest flip-flop (engines 511.8 to 640.3, top 507.3 to 607.4) | run c09 with engine e06, `scripts/flat_timing.sh` |
-| skew across both levels at SS | at most 100 ps | clk 133.0 ps (118.5 inside each engine of e06, 100.1 at the top), csr_clk 116.0 ps | run c09 with engine e06, `scripts/flat_timing.sh` |
-| scan shift through every chain | every chain | pass: engine e09's 4 chains (2,340 and 2,341 flip-flops); cluster c09's 16 clk chains (4,935 to 4,938) and its csr_clk chain (231) | runs e09, c09, `tests/scan/run.sh` |
+| cluster sign-off (`signoff run signoff/cluster.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (DRC, LVS, equivalence, RTL comparison, crossings, mutants among them); gate simulation and slew open, hold at FF misses; slack, clocks and rtl failed only on pending rows that no longer failed (now removed); levels failed, and power and ir read the top alone (12 mW), because the engine's run, side by side, had emptied the engine's report; with that report, ir misses (VDD 2.55%, VSS 3.19%, run `--only`); record fails on a missing cluster row in runs/signoff.csv | run c10, `make signoff` |
+| cluster setup at SS / hold at FF | met | met / -5.0 ps (4 endpoints, column station 3 to the east port's arrival register) | run c10, `signoff run` |
+| cluster slew / clock-pin slew | 320 ps / 60 ps at TT | 4 pins at SS (worst 341.2 ps) / met | run c10, `signoff run` |
+| cluster gate simulation | pass | fails: the engines' RTL checks fire before reset has acted (cause read; a trial with the checks armed on the first reset passed, not landed) | run c10, `signoff run` |
+| flat timing, func, SS | met | setup -9.7 ps (inside engine n2, as in the engine's own -11.8 ps), hold +14.8 ps | runs e09 and c10, `scripts/flat_timing.sh` |
+| flat timing, shift, SS | met | setup +734.2 ps, hold +19.6 ps | runs e09 and c10, `scripts/flat_timing.sh` |
+| flat timing, func, FF / shift, FF | met | setup +203.8 ps, hold -8.0 ps (an engine scan_out to a top flip-flop's SI) / setup +999.2 ps, hold -5.5 ps (an engine's result_request to the east port) | runs e09 and c10, `scripts/flat_timing.sh` |
+| insertion across both levels | at most 600 ps | 694.3 ps at SS to the latest flip-flop (engines 542.6 to 694.3, top 498.5 to 632.1), 521.2 ps at FF | runs e09 and c10, `scripts/flat_timing.sh` |
+| skew across both levels | at most 100 ps | clk 195.8 ps at SS (131.4 inside each e09 engine, 133.6 at the top) and 149.6 ps at FF; csr_clk 68.0 ps at SS, 60.6 at FF | runs e09 and c10, `scripts/flat_timing.sh` |
+| scan shift through every chain | every chain | pass: engine e09's 4 chains (2,340 and 2,341 flip-flops); cluster c10's 16 clk chains (4,935 to 4,938) and its csr_clk chain (231) | runs e09, c10, `tests/scan/run.sh` in `make signoff` |
 | engine power (workload, TT) | | 48.4 mW, 37.0 mW of it in the SRAMs (estimate) | run e06, `signoff run` |
 
 The flow estimates are read with placement parasitics in the flow's own session. Figures from the SRAM's typical-only
@@ -73,22 +74,23 @@ Closed: the specification, interface and review table; the reference and cycle m
 through routing, GDS and its views; the cluster's die derived from the engine outline at 2.01:1.
 
 Open:
-- Engine e09 (signoff/pending): slew on 60 pins at SS, setup -11.8 ps and hold -5.0 ps at FF on SRAM pins (whose
-  view is typical only), utilization 54.87% against 54%. Its VSS drop is now 0.28% (e06: 0.888%); clock-pin slew misses on 7 pins
-  (304.2 ps at TT), and runs/signoff.csv still holds e06's figures. Repair after detailed routing is not in the flow: a router started on the routed database in a new
-  session routed every net again over the old wires, and repair in the router's own session crashed on a test;
-  the flow repairs on the global routes' parasitics instead (runs/records/closure-first.rst).
-- Cluster c09 was built on the views of engine e06, not e09, and its sign-off run was not finished when this was
-  written: setup -4.6 ps, hold -2.1 ps at FF (the core reset synchronizer), slew on 12 pins, clock-pin slew 126.7 ps on
-  the reset synchronizer's two flip-flops, the gate simulation fails on an engine write-queue assertion (cause not
-  read), equivalence and the RTL comparison read the engines' rewired scan_in pins as different (a 'tool:' row: the
-  configuration cannot name them as inserted), 12 converter registers are undecided in the RTL comparison, and the
-  top's IR drop is 2.52% (VDD) and 3.16% (VSS) against 2.5%.
-- Flat timing (c09 with engine e06) misses insertion (640.3 ps to the latest flip-flop, limit 600) and skew (133.0 ps
-  on clk, 116.0 ps on csr_clk, limit 100): the e06 engine's own spread is 118.5 ps, before the leaf balance of e09,
-  and the trunk takes 274 to 276 ps against its 250 ps budget. Flat setup at SS in func is -76.9 ps, inside the e06
-  engine.
-- The design holds 403,606 cells flat (engine 46,707, top 29,950) against the 206,000 of the requirements. ENGINES
+- Engine e09 (signoff/pending): slew on 60 pins at SS, setup -11.8 ps at SS and hold -5.0 ps at FF on SRAM pins
+  (whose view is typical only), clock-pin slew on 7 pins (304.2 ps at TT, a flip-flop that the tree builder hung
+  61.9 um from its branch buffer), utilization 54.87% against 54%. Repair after detailed routing is not in the flow:
+  a router started on the routed database in a new session routed every net again over the old wires, and repair
+  in the router's own session crashed on a test; the flow repairs on the global routes' parasitics instead
+  (runs/records/closure-first.rst). Two engine trials of this round failed global routing, one with wider repair
+  margins and one with a changed RTL (runs/records/closure-second.rst), so the engine's flow is still e09's.
+- Cluster c10 (signoff/pending): hold -5.0 ps at FF on 4 endpoints, slew on 4 pins at SS, IR drop of 2.55% (VDD)
+  and 3.19% (VSS) against 2.5% at spots inside engines n3 and s2, no cluster row in runs/signoff.csv, and the gate simulation,
+  where the engines' RTL checks fire before reset has acted. Arming those checks on the first reset is an RTL
+  change to the engine, which needs an engine run that routes.
+- Flat timing (c10 with engine e09) misses insertion (694.3 ps at SS to the latest flip-flop, limit 600) and skew
+  (195.8 ps on clk at SS, limit 100): each e09 engine spreads 131.4 ps inside, with its latest pins on far-hung
+  flip-flops such as the one above, the top 133.6 ps, and the trunk takes 274 to 277 ps against its 250 ps budget.
+  Flat hold at FF is -8.0 ps in func (an engine's scan_out into a top flip-flop) and -5.5 ps in shift, across the
+  boundary; flat setup at SS is -9.7 ps, inside engine n2.
+- The design holds 402,774 cells flat (engine 46,707, top 29,118) against the 206,000 of the requirements. ENGINES
   stays 8, because fewer engines cannot sustain 7 samples a cycle (runs/records/first-synthesis.rst).
 - A tile longer than one record continues in further records, so the requirement's contiguous length-headed tile
   record is not met as written (see *Dieppe-ICE specification*, section Records and merger).
@@ -114,7 +116,7 @@ project's latency and reset checks, the engine through global placement with its
 the engine's views from that placement, the cluster's synthesis, and `signoff run --early` on both levels, with
 the flow at eight threads. On a clean clone with an empty HOME it ended with `12 passed, 0 failed` after 50 minutes
 at four threads on a loaded machine (commit fb54954), and again after 49.5 minutes on commit aec30a4, with the flow
-at eight threads beside two sign-off runs.
+at eight threads beside two sign-off runs, and after 37.5 minutes on commit c628922.
 
 `make signoff` rebuilds both levels to GDS, writes the engine's views, runs `signoff` on each level and the project's
 own checks: the scan shift simulation (`tests/scan/run.sh`), flat timing with the insertion and skew report
@@ -125,6 +127,14 @@ latency check and the four-state reset simulation. It takes hours and runs outsi
 routes' parasitics and a second global route (`flow/common/grt_repair.tcl`). A stage is redone when the content
 of its inputs, the tool versions or the thread count change; the recorded runs use eight threads. Build outputs go
 to `build/`.
+
+`make signoff` ran on the build of runs e09 and c10 (`SIGNOFF_CORES=6`): every build stage found its
+inputs unchanged and kept its results, the engine's sign-off read SIGNOFF OPEN, the cluster's SIGNOFF FAIL (see the
+table), scan shift, latency and the reset simulation passed, and shares failed on the engine's utilization. Its
+flat-timing step did not run, because scripts/signoff.sh was edited while the run read it; flat timing was run on the
+same build by hand (`scripts/flat_timing.sh`), and its figures are those in the table. The two sign-off runs went
+side by side in that run; the script now runs the engine's first, since the cluster's levels check reads the
+engine run's report (runs/records/closure-second.rst).
 
 ## Layout of the repository
 
