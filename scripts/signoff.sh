@@ -8,14 +8,17 @@ cd "$(dirname "$0")/.."
 # depend on it; the sign-off runs may use another.
 flow_cores=${FLOW_CORES:-8}
 cores=${SIGNOFF_CORES:-8}
+# The engine's sign-off runs beside the cluster's build (eight threads), so it takes fewer.
+engine_cores=${ENGINE_SIGNOFF_CORES:-6}
 source scripts/steps.sh
 
-# Only SIGNOFF PASS passes here; OPEN and FAIL both leave work.
+# Only SIGNOFF PASS passes here; OPEN and FAIL both leave work. Each run records its figures in
+# runs/signoff.csv, which the record check of later runs compares with.
 signoff_step() {
     local config=$1
     local log=$2
     local jobs=$3
-    signoff run "$config" -j "$jobs" 2>&1 | tee "$log"
+    signoff run "$config" -j "$jobs" --record > "$log" 2>&1
     grep -q '^SIGNOFF PASS' "$log"
 }
 
@@ -30,15 +33,20 @@ mkdir -p build/signoff-logs
 # BUILD
 step engine-gds make --no-print-directory engine-final NUM_CORES="$flow_cores"
 step engine-views make --no-print-directory engine-abstract NUM_CORES="$flow_cores"
+
+# SIGN-OFF AND THE CLUSTER'S BUILD
+# The engine's run goes beside the cluster's build, which reads only the engine's views, and ends before
+# the cluster's run: the cluster's levels check reads the engine run's report under build/signoff, which
+# a run empties when it starts. Run side by side (run c10), the cluster's run found no report and failed
+# levels.
+signoff_step signoff/engine.toml build/signoff-logs/engine.log "$engine_cores" &
+engine_signoff=$!
 step cluster-gds make --no-print-directory cluster-final NUM_CORES="$flow_cores"
 step bump-map bumps_current
-
-# SIGN-OFF
-# The engine's run goes first: the cluster's levels check reads the engine run's report under
-# build/signoff, which a run empties when it starts. Run side by side (run c10), the cluster's run found
-# no report and failed levels.
-step engine-signoff signoff_step signoff/engine.toml build/signoff-logs/engine.log "$cores"
+step engine-signoff wait "$engine_signoff"
+tail -n 40 build/signoff-logs/engine.log
 step cluster-signoff signoff_step signoff/cluster.toml build/signoff-logs/cluster.log "$cores"
+tail -n 60 build/signoff-logs/cluster.log
 
 # OWN CHECKS
 step scan-shift tests/scan/run.sh

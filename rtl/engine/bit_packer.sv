@@ -274,11 +274,23 @@ module bit_packer (
     end
 
     // CHECKS
+    // Simulation only. A check is armed once the module has seen its reset: before the core reset
+    // reaches the engine, the state that a simulation starts from (unknown or random) is not judged.
+
+`ifndef SYNTHESIS
+    logic checks_armed = 1'b0;
 
     always @(posedge clk) begin
-        if (!reset) begin
+        if (reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset && checks_armed) begin
             assert (!(s4_valid && s4_tile_start && (partial != 64'd0 || s4_carry)));
         end
     end
+`endif
 
 endmodule

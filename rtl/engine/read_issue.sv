@@ -158,11 +158,22 @@ module read_issue
     end
 
     // CHECKS
+    // Simulation only. A check is armed once the module has seen its reset: before the core reset
+    // reaches the engine, the state that a simulation starts from (unknown or random) is not judged.
+
+`ifndef SYNTHESIS
+    logic checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
 
     // The bank map gives the five reads of a target distinct banks unless they share a word.
     // Neighbors along x are even points, the others share the half of the target.
     always @(posedge clk) begin
-        if (!reset) begin
+        if (!reset && checks_armed) begin
             for (int j = 0; j < 4; j++) begin
                 assert (!(wanted[j] && half[j] != ((point_dim != 2'd0) && half[4])));
             end
@@ -173,5 +184,6 @@ module read_issue
             end
         end
     end
+`endif
 
 endmodule

@@ -77,12 +77,24 @@ module result_port (
     end
 
     // CHECKS
+    // Simulation only. A check is armed once the module has seen its reset: before the core reset
+    // reaches the engine, the state that a simulation starts from (unknown or random) is not judged.
+
+`ifndef SYNTHESIS
+    logic checks_armed = 1'b0;
 
     always @(posedge clk) begin
-        if (!reset) begin
+        if (reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset && checks_armed) begin
             assert (!(grant_registered && granted));
             assert (!(grant_registered && !head_full));
         end
     end
+`endif
 
 endmodule

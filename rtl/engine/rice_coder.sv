@@ -412,13 +412,25 @@ module rice_coder (
     );
 
     // CHECKS
+    // Simulation only. A check is armed once the module has seen its reset: before the core reset
+    // reaches the engine, the state that a simulation starts from (unknown or random) is not judged.
+
+`ifndef SYNTHESIS
+    logic checks_armed = 1'b0;
 
     always @(posedge clk) begin
-        if (!reset) begin
+        if (reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset && checks_armed) begin
             assert (ring_used_next <= 7'(ENTRIES));
             assert (!(choice_valid && queue_count == 3'(GROUPS)));
             assert (!(item_valid && item_kind == 2'd3));
         end
     end
+`endif
 
 endmodule

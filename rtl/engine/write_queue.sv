@@ -227,14 +227,26 @@ module write_queue
     assign write_idle = (outstanding == '0);
 
     // CHECKS
+    // Simulation only. A check is armed once the module has seen its reset: before the core reset
+    // reaches the engine, the state that a simulation starts from (unknown or random) is not judged.
+
+`ifndef SYNTHESIS
+    logic checks_armed = 1'b0;
 
     always @(posedge clk) begin
-        if (!reset) begin
+        if (reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset && checks_armed) begin
             assert (!(incoming_wait && (&entry_valid)));
             assert (outstanding <= 4'(QUEUE_DEPTH));
             assert ((writeback_write & fill_busy) == '0);
             assert (!(incoming_go && head_go && head_bank == incoming_bank));
         end
     end
+`endif
 
 endmodule
