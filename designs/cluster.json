@@ -63,7 +63,9 @@
     "files": [
       "tb/cluster_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -39,7 +39,9 @@
     "files": [
       "tb/engine_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

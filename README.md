@@ -141,7 +141,7 @@ engine run's report (runs/records/closure-second.rst).
 | folder | contents |
 |---|---|
 | rtl/ | RTL: `engine`, `cluster`, shared wrappers and the SRAM model |
-| tb/ | the sign-off testbenches of both levels |
+| tb/ | the sign-off testbenches of both levels and the tile codec they include (tile_codec.svh) |
 | tests/ | tile vectors (tests/cases, written by model/make_cases.py) and the project's own checks |
 | model/ | the reference model, the cycle model and the vector generator |
 | constraints/ | the engine budget file and the SDC of each level and mode |
