@@ -96,7 +96,7 @@ for level in "${levels[@]}"; do
     [[ $level == cluster ]] && sources+=("$cluster_netlist")
     sources+=("$engine_netlist" "${cells[@]}")
     if ! timeout 1500 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-            --x-initial unique --timescale 1ps/1ps --top-module "${level}_scan_tb" \
+            --x-initial unique --timescale 1ps/1ps --top-module "${level}_scan_tb" -I"$here" \
             -Mdir "$build/$level.obj" -o "${level}_scan" -CFLAGS -O1 "${sources[@]}" \
             >"$build/$level.build.log" 2>&1 || grep -q '^%Error' "$build/$level.build.log"; then
         grep -m 20 '^%Error' "$build/$level.build.log" || tail -n 20 "$build/$level.build.log"
