@@ -102,6 +102,13 @@ if {!$ideal_clocks} {
   set_propagated_clock [all_clocks]
 }
 
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift the
+# registers behind the record slots' gates would go untimed. The scan enable is left free instead:
+# shift timing then covers the functional arcs too, at the shift period.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # WHOLE DESIGN
 set setup_wns [ps [sta::worst_slack_cmd max]]
 set setup_tns [ps [sta::total_negative_slack_cmd max]]
@@ -204,7 +211,7 @@ puts ""
 foreach side {in out scan_in scan_out} {
   foreach delay {max min} {
     set found [dict get $worst $side $delay]
-    if {$found eq ""} {
+    if {[lindex $found 0] eq ""} {
       error "no $delay path found through the engine pins of group $side"
     }
     lassign $found slack from to
