@@ -209,6 +209,24 @@ tree on, the figures are those named in the row. DRC is the detailed router's co
      - 0
      - 0 (router); sign-off drc passes
      - 5.82% hold-buffer share, 29,118 cells
+   * - e11
+     - e09's flow and netlist, RTL checks armed on reset (simulation only), ``make signoff`` from a clean checkout
+     - GDS, ``signoff run`` with ``--record``
+     - -11.8 (sign-off, SS)
+     - -15.1 over 2 endpoints
+     - -5.0 (sign-off, FF)
+     - 0
+     - 0 (router, 26 minutes); sign-off drc passes
+     - 54.87%, 46,707 cells (as e09)
+   * - c11
+     - c10's flow on the views of e11, ``make signoff`` from a clean checkout
+     - GDS, ``signoff run`` with ``--record``, flat timing, own checks
+     - met (sign-off, SS); flat -9.7 inside engine n2
+     - 0 (sign-off)
+     - -5.0 (sign-off, FF); flat -8.0 (FF, func and shift)
+     - 0
+     - 0 (router, 29 minutes); sign-off drc passes
+     - 5.82% hold-buffer share, 29,118 cells (as c10)
 
 Records:
 
@@ -221,3 +239,4 @@ Records:
 - `records/closure-first.rst`: the first closure round at both levels (e07 to e09, c08, c09)
 - `records/closure-second.rst`: the cluster on the routed engine's views (c10), ``make signoff``, and two engine
   trials (e10a, e10b)
+- `records/release-first.rst`: ``make signoff`` from a clean checkout (e11, c11), and flat timing in shift

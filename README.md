@@ -14,14 +14,16 @@ The design is **not signed off**.
 
 This milestone is the first full pass and a first closure round. Both levels are routed to GDS with no router
 violation: the engine in run e09 (new power grid, smaller clock leaves, leaf balance, repair on global routes) and
-the cluster in run c10, built on the hand-off views of the routed e09 engine. `make signoff` ran on that build (it
-kept every stage, whose inputs were unchanged) and ran both levels' sign-off, the bump map comparison and the
-project's own checks but flat timing, which was run by hand on the same build. The runs, their causes and fixes are in
-[runs/records/closure-first.rst](runs/records/closure-first.rst) and
-[runs/records/closure-second.rst](runs/records/closure-second.rst).
+the cluster in run c10, built on the hand-off views of the routed e09 engine. `make signoff` then rebuilt both
+levels from a clean checkout of commit 93622cb (runs e11 and c11, 3 h 1 min), ran both levels' sign-off and the
+project's own checks, and gave every figure of e09 and c10 again. The runs, their causes and fixes are in
+[runs/records/closure-first.rst](runs/records/closure-first.rst),
+[runs/records/closure-second.rst](runs/records/closure-second.rst) and
+[runs/records/release-first.rst](runs/records/release-first.rst).
 
-RTL freeze: the RTL is frozen at commit 77880c0 (the merger's output lanes). Later RTL changes need a reason from a
-report, a review or a failing test.
+RTL freeze: the RTL is frozen at commit 93622cb. Its one change after the first freeze (77880c0, the merger's output
+lanes) arms the engine's simulation checks on reset, because the cluster's gate simulation failed on them (run
+c10); synthesis does not see it. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
@@ -35,33 +37,33 @@ report, a review or a failing test.
 | engine to east port, every engine | at most 7, equal | 3 to the output lane, 6 to out_valid | `tests/latency/run.sh` |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 | engine 28 and 19, cluster 29 and 19 | `signoff run --only mutants` |
-| routing | no violation | engine 0 after 62 minutes (e09), cluster 0 after 48 minutes (c10) | runs e09, c10 |
-| partition utilization | 54% | 54.87% (routed engine e09), 54.1% (e06) | run e09, `scripts/shares.tcl` |
-| hold buffers | under 10% of cell area | engine 4.10%, top 5.82% (both routed) | runs e09, c10, `scripts/shares.tcl` |
-| SLVT share | at most 35% of cells | engine 12.78%, top 5.92% | runs e09, c10, `scripts/shares.tcl` |
-| channels between partitions | at most 12 um | 11.664 um (spine 43.2 um) | run c10, `scripts/shares.tcl` |
-| die outline | about twice as wide as tall | 686.4 x 341.3 um (2.01) | run c10 |
-| cells | about 206,000 | 402,774 flat (engine 46,707, top 29,118) | runs e09, c10, `scripts/shares.tcl` |
+| routing | no violation | engine 0 after 26 minutes, cluster 0 after 29 minutes (e09 and c10 also 0) | runs e11, c11 |
+| partition utilization | 54% | 54.87% (routed engine), 54.1% (e06) | runs e09, e11, `scripts/shares.tcl` |
+| hold buffers | under 10% of cell area | engine 4.10%, top 5.82% (both routed) | runs e11, c11, `scripts/shares.tcl` |
+| SLVT share | at most 35% of cells | engine 12.78%, top 5.92% | runs e11, c11, `scripts/shares.tcl` |
+| channels between partitions | at most 12 um | 11.664 um (spine 43.2 um) | run c11, `scripts/shares.tcl` |
+| die outline | about twice as wide as tall | 686.4 x 341.3 um (2.01) | run c11 |
+| cells | about 206,000 | 402,774 flat (engine 46,707, top 29,118) | runs e11, c11, `scripts/shares.tcl` |
 | engine insertion at SS, flow estimate | budget 300 ps mean | 312.2 ps mean after the leaf balance, SRAM pins 30.1 to 35.5 ps ahead | run e09, `make engine-cts` |
-| trunk to engine pins at SS, flow estimate | budget 250 ps | 274.2 to 276.7 ps at the taps | run c10, `make cluster-cts` |
-| top registers at SS, flow estimate | engine taps + 300 ps | 566.4 to 582.4 ps by tap, against 575.5 ps | run c10, `make cluster-cts` |
-| engine sign-off (`signoff run signoff/engine.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (DRC, LVS traced, equivalence, gate simulation, mutants, IR and record among them); slack, clocks and electrical are open (signoff/pending) | run e09, `make signoff` |
-| engine setup at SS, func | met | -11.8 ps, 2 endpoints (to an SRAM's write data) | run e09, `signoff run` |
-| engine hold at FF | met | -5.0 ps, 29 endpoints (to an SRAM's write address) | run e09, `signoff run` |
-| engine slew | 320 ps | 60 pins over at SS, 19 at TT, 18 at FF | run e09, `signoff run` |
-| engine clock-pin slew at TT | at most 60 ps | 304.2 ps on 7 of 9,362 pins (e06: 159 ps on 765) | run e09, `signoff run` |
-| static IR drop | 3% a rail (0.5% engine, 2.5% top) | engine e09: VDD 0.33%, VSS 0.28%; top (c10 on the e09 views, engines at their run's power): VDD 2.55%, VSS 3.19% (c09 on the e06 views: 2.52%, 3.16%) | runs e09, c10, `signoff run` |
-| engine DRC, LVS, equivalence, gate simulation | clean | pass (LVS traced; SRAMs as LEF black boxes) | run e09, `signoff run` |
-| cluster sign-off (`signoff run signoff/cluster.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (DRC, LVS, equivalence, RTL comparison, crossings, mutants among them); gate simulation and slew open, hold at FF misses; slack, clocks and rtl failed only on pending rows that no longer failed (now removed); levels failed, and power and ir read the top alone (12 mW), because the engine's run, side by side, had emptied the engine's report; with that report, ir misses (VDD 2.55%, VSS 3.19%, run `--only`); record fails on a missing cluster row in runs/signoff.csv | run c10, `make signoff` |
-| cluster setup at SS / hold at FF | met | met / -5.0 ps (4 endpoints, column station 3 to the east port's arrival register) | run c10, `signoff run` |
-| cluster slew / clock-pin slew | 320 ps / 60 ps at TT | 4 pins at SS (worst 341.2 ps) / met | run c10, `signoff run` |
-| cluster gate simulation | pass | fails: the engines' RTL checks fire before reset has acted (cause read; a trial with the checks armed on the first reset passed, not landed) | run c10, `signoff run` |
-| flat timing, func, SS | met | setup -9.7 ps (inside engine n2, as in the engine's own -11.8 ps), hold +14.8 ps | runs e09 and c10, `scripts/flat_timing.sh` |
-| flat timing, shift, SS | met | setup +734.2 ps, hold +19.6 ps | runs e09 and c10, `scripts/flat_timing.sh` |
-| flat timing, func, FF / shift, FF | met | setup +203.8 ps, hold -8.0 ps (an engine scan_out to a top flip-flop's SI) / setup +999.2 ps, hold -5.5 ps (an engine's result_request to the east port) | runs e09 and c10, `scripts/flat_timing.sh` |
-| insertion across both levels | at most 600 ps | 694.3 ps at SS to the latest flip-flop (engines 542.6 to 694.3, top 498.5 to 632.1), 521.2 ps at FF | runs e09 and c10, `scripts/flat_timing.sh` |
-| skew across both levels | at most 100 ps | clk 195.8 ps at SS (131.4 inside each e09 engine, 133.6 at the top) and 149.6 ps at FF; csr_clk 68.0 ps at SS, 60.6 at FF | runs e09 and c10, `scripts/flat_timing.sh` |
-| scan shift through every chain | every chain | pass: engine e09's 4 chains (2,340 and 2,341 flip-flops); cluster c10's 16 clk chains (4,935 to 4,938) and its csr_clk chain (231) | runs e09, c10, `tests/scan/run.sh` in `make signoff` |
+| trunk to engine pins at SS, flow estimate | budget 250 ps | 274.2 to 276.7 ps at the taps | runs c10, c11, `make cluster-cts` |
+| top registers at SS, flow estimate | engine taps + 300 ps | 566.4 to 582.4 ps by tap, against 575.5 ps | runs c10, c11, `make cluster-cts` |
+| engine sign-off (`signoff run signoff/engine.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (DRC, LVS traced, equivalence, gate simulation, mutants, IR and record among them); slack, clocks and electrical are open (signoff/pending) | run e11, `make signoff` and a run on its build at the final commit |
+| engine setup at SS, func | met | -11.8 ps, 2 endpoints (to an SRAM's write data) | runs e09, e11, `signoff run` |
+| engine hold at FF | met | -5.0 ps, 29 endpoints (to an SRAM's write address) | runs e09, e11, `signoff run` |
+| engine slew | 320 ps | 60 pins over at SS, 19 at TT, 18 at FF | runs e09, e11, `signoff run` |
+| engine clock-pin slew at TT | at most 60 ps | 304.2 ps on 7 of 9,362 pins (e06: 159 ps on 765) | runs e09, e11, `signoff run` |
+| static IR drop | 3% a rail (0.5% engine, 2.5% top) | engine: VDD 0.33%, VSS 0.28%; top (engines at their run's power): VDD 2.55%, VSS 3.19% (c09 on the e06 views: 2.52%, 3.16%) | runs e09, e11, c10, c11, `signoff run` |
+| engine DRC, LVS, equivalence, gate simulation | clean | pass (LVS traced; SRAMs as LEF black boxes) | runs e09, e11, `signoff run` |
+| cluster sign-off (`signoff run signoff/cluster.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (DRC, LVS traced, equivalence, RTL comparison, gate simulation, crossings, mutants and record among them); slack (hold), electrical (slew) and ir are open (signoff/pending), and levels is open because the engine's run is. The `make signoff` run read SIGNOFF FAIL only on the two pending rows that nothing failed under (gate simulation, record), now removed | run c11, `make signoff` and a run on its build at the final commit |
+| cluster setup at SS / hold at FF | met | +37.1 ps / -5.0 ps (4 endpoints, column station 3 to the east port's arrival register) | runs c10, c11, `signoff run` |
+| cluster slew / clock-pin slew | 320 ps / 60 ps at TT | 4 pins at SS (worst 341.2 ps) / met | runs c10, c11, `signoff run` |
+| cluster gate simulation | pass | pass: every test from every start, with the engine's checks armed on reset (c10 failed on them) | run c11, `signoff run` |
+| flat timing, func, SS | met | setup -9.7 ps (inside engine n2, as in the engine's own -11.8 ps), hold +14.8 ps | runs e11 and c11, `scripts/flat_timing.sh` |
+| flat timing, shift, SS | met | setup +734.2 ps, hold +14.8 ps | runs e11 and c11, `scripts/flat_timing.sh` with scan_en free |
+| flat timing, func, FF / shift, FF | met | setup +203.8 ps, hold -8.0 ps (an engine scan_out to a top flip-flop's SI) / setup +999.2 ps, hold -8.0 ps on the same path | runs e11 and c11, `scripts/flat_timing.sh` |
+| insertion across both levels | at most 600 ps | 694.3 ps at SS to the latest flip-flop (engines 542.6 to 694.3, top 498.5 to 632.1), 521.2 ps at FF | runs e11 and c11, `scripts/flat_timing.sh` |
+| skew across both levels | at most 100 ps | clk 195.8 ps at SS (131.4 inside each engine, 133.6 at the top) and 149.6 ps at FF; csr_clk 68.0 ps at SS, 60.6 at FF | runs e11 and c11, `scripts/flat_timing.sh` |
+| scan shift through every chain | every chain | pass: the engine's 4 chains (2,340 and 2,341 flip-flops); the cluster's 16 clk chains (4,935 to 4,938) and its csr_clk chain (231) | runs e11, c11, `tests/scan/run.sh` in `make signoff` |
 | engine power (workload, TT) | | 48.4 mW, 37.0 mW of it in the SRAMs (estimate) | run e06, `signoff run` |
 
 The flow estimates are read with placement parasitics in the flow's own session. Figures from the SRAM's typical-only
@@ -74,22 +76,25 @@ Closed: the specification, interface and review table; the reference and cycle m
 through routing, GDS and its views; the cluster's die derived from the engine outline at 2.01:1.
 
 Open:
-- Engine e09 (signoff/pending): slew on 60 pins at SS, setup -11.8 ps at SS and hold -5.0 ps at FF on SRAM pins
+- Engine e09 and e11 (signoff/pending): slew on 60 pins at SS, setup -11.8 ps at SS and hold -5.0 ps at FF on SRAM pins
   (whose view is typical only), clock-pin slew on 7 pins (304.2 ps at TT, a flip-flop that the tree builder hung
   61.9 um from its branch buffer), utilization 54.87% against 54%. Repair after detailed routing is not in the flow:
   a router started on the routed database in a new session routed every net again over the old wires, and repair
   in the router's own session crashed on a test; the flow repairs on the global routes' parasitics instead
   (runs/records/closure-first.rst). Two engine trials of this round failed global routing, one with wider repair
   margins and one with a changed RTL (runs/records/closure-second.rst), so the engine's flow is still e09's.
-- Cluster c10 (signoff/pending): hold -5.0 ps at FF on 4 endpoints, slew on 4 pins at SS, IR drop of 2.55% (VDD)
-  and 3.19% (VSS) against 2.5% at spots inside engines n3 and s2, no cluster row in runs/signoff.csv, and the gate simulation,
-  where the engines' RTL checks fire before reset has acted. Arming those checks on the first reset is an RTL
-  change to the engine, which needs an engine run that routes.
-- Flat timing (c10 with engine e09) misses insertion (694.3 ps at SS to the latest flip-flop, limit 600) and skew
-  (195.8 ps on clk at SS, limit 100): each e09 engine spreads 131.4 ps inside, with its latest pins on far-hung
+- Cluster c10 and c11 (signoff/pending): hold -5.0 ps at FF on 4 endpoints, slew on 4 pins at SS, and IR drop of
+  2.55% (VDD) and 3.19% (VSS) against 2.5% at spots inside engines n3 and s2, whose cause in the top's feed to the
+  engines' M6 pins is not read yet. Its levels check is open because the engine's run is.
+- Flat timing (c11 with engine e11) misses insertion (694.3 ps at SS to the latest flip-flop, limit 600) and skew
+  (195.8 ps on clk at SS, limit 100): each engine spreads 131.4 ps inside, with its latest pins on far-hung
   flip-flops such as the one above, the top 133.6 ps, and the trunk takes 274 to 277 ps against its 250 ps budget.
-  Flat hold at FF is -8.0 ps in func (an engine's scan_out into a top flip-flop) and -5.5 ps in shift, across the
+  Flat hold at FF is -8.0 ps in func and in shift (an engine's scan_out into a top flip-flop's SI), across the
   boundary; flat setup at SS is -9.7 ps, inside engine n2.
+- In shift, flat timing leaves scan_en free, because OpenSTA passes no clock through a clock gate whose test enable
+  is held at 1; shift timing then also covers the functional arcs at the shift period. Before this was found, the
+  shift runs timed no path out of the engines' gated record registers and printed blanks for them
+  (runs/records/release-first.rst).
 - The design holds 402,774 cells flat (engine 46,707, top 29,118) against the 206,000 of the requirements. ENGINES
   stays 8, because fewer engines cannot sustain 7 samples a cycle (runs/records/first-synthesis.rst).
 - A tile longer than one record continues in further records, so the requirement's contiguous length-headed tile
@@ -98,9 +103,10 @@ Open:
 - Mutant survivors that no port can reach: in the engine, result_port's head_full on a grant without a record (an
   assertion forbids it), a record-slot clock gate inverted, and rice_coder's current_tile captured every cycle; in the
   cluster, fill_writer's beat_first stuck at 1 and record_buffer's slot 0 word 22 enable.
-- Repeated code: the two benches share their decoder by copy, scripts/ci.sh and scripts/signoff.sh their step
-  helpers, four cluster flow scripts the same outline preamble, and the two scan benches their shift loop. None is
-  factored into a common file yet.
+- Repeated code: the benches now include one tile codec (tb/tile_codec.svh) and one set of check bookkeeping
+  (tb/bench_checks.svh), and the scan benches one bit source. Still repeated: the vector-case reading of the two
+  benches, the DUT declarations of the benches and the reset simulations, the outline preamble of four cluster
+  flow scripts, and the six-line arming of the checks in eight engine modules.
 
 ## Using the repository
 
@@ -128,13 +134,15 @@ routes' parasitics and a second global route (`flow/common/grt_repair.tcl`). A s
 of its inputs, the tool versions or the thread count change; the recorded runs use eight threads. Build outputs go
 to `build/`.
 
-`make signoff` ran on the build of runs e09 and c10 (`SIGNOFF_CORES=6`): every build stage found its
-inputs unchanged and kept its results, the engine's sign-off read SIGNOFF OPEN, the cluster's SIGNOFF FAIL (see the
-table), scan shift, latency and the reset simulation passed, and shares failed on the engine's utilization. Its
-flat-timing step did not run, because scripts/signoff.sh was edited while the run read it; flat timing was run on the
-same build by hand (`scripts/flat_timing.sh`), and its figures are those in the table. The two sign-off runs went
-side by side in that run; the script now runs the engine's first, since the cluster's levels check reads the
-engine run's report (runs/records/closure-second.rst).
+The engine's `signoff run` goes beside the cluster's build (`ENGINE_SIGNOFF_CORES`, six by default) and ends
+before the cluster's run (`SIGNOFF_CORES`), since the cluster's levels check reads the engine run's report. Both
+runs write their figures to runs/signoff.csv (`--record`). On a clean clone of commit 93622cb with
+`SIGNOFF_CORES=14`, `make signoff` took 3 h 1 min (runs e11 and c11) and ended with `7 passed, 4 failed`: the two
+sign-off runs (engine SIGNOFF OPEN, cluster SIGNOFF FAIL on two pending rows that nothing failed under any more),
+flat timing (insertion, skew and hold miss) and shares (utilization). Scan shift, latency and the reset simulation
+passed. The later commits change the benches' layout, the pending list, runs/ and the flat-timing script's shift
+mode; both levels' sign-off and the shift flat timing ran again on that build with them
+(runs/records/release-first.rst).
 
 ## Layout of the repository
 
