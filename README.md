@@ -44,7 +44,7 @@ c10); synthesis does not see it. Later RTL changes need a reason from a report, 
 | channels between partitions | at most 12 um | 11.664 um (spine 43.2 um) | run c11, `scripts/shares.tcl` |
 | die outline | about twice as wide as tall | 686.4 x 341.3 um (2.01) | run c11 |
 | cells | about 206,000 | 402,774 flat (engine 46,707, top 29,118) | runs e11, c11, `scripts/shares.tcl` |
-| engine insertion at SS, flow estimate | budget 300 ps mean | 312.2 ps mean after the leaf balance, SRAM pins 30.1 to 35.5 ps ahead | run e09, `make engine-cts` |
+| engine insertion at SS, flow estimate | budget 300 ps mean, 330 ps latest | 312.2 ps mean after the leaf balance, leaves 285.9 to 361.8 ps, SRAM pins 30.1 to 35.5 ps ahead | runs e09, e11, `make engine-cts` |
 | trunk to engine pins at SS, flow estimate | budget 250 ps | 274.2 to 276.7 ps at the taps | runs c10, c11, `make cluster-cts` |
 | top registers at SS, flow estimate | engine taps + 300 ps | 566.4 to 582.4 ps by tap, against 575.5 ps | runs c10, c11, `make cluster-cts` |
 | engine sign-off (`signoff run signoff/engine.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (DRC, LVS traced, equivalence, gate simulation, mutants, IR and record among them); slack, clocks and electrical are open (signoff/pending) | run e11, `make signoff` and a run on its build at the final commit |
@@ -78,7 +78,8 @@ through routing, GDS and its views; the cluster's die derived from the engine ou
 Open:
 - Engine e09 and e11 (signoff/pending): slew on 60 pins at SS, setup -11.8 ps at SS and hold -5.0 ps at FF on SRAM pins
   (whose view is typical only), clock-pin slew on 7 pins (304.2 ps at TT, a flip-flop that the tree builder hung
-  61.9 um from its branch buffer), utilization 54.87% against 54%. Repair after detailed routing is not in the flow:
+  61.9 um from its branch buffer), utilization 54.87% against 54%, and insertion over its budget (312.2 ps mean
+  against 300 ps, leaves up to 361.8 ps against 330 ps, in the flow). Repair after detailed routing is not in the flow:
   a router started on the routed database in a new session routed every net again over the old wires, and repair
   in the router's own session crashed on a test; the flow repairs on the global routes' parasitics instead
   (runs/records/closure-first.rst). Two engine trials of this round failed global routing, one with wider repair
