@@ -123,7 +123,8 @@ project's latency and reset checks, the engine through global placement with its
 the engine's views from that placement, the cluster's synthesis, and `signoff run --early` on both levels, with
 the flow at eight threads. On a clean clone with an empty HOME it ended with `12 passed, 0 failed` after 50 minutes
 at four threads on a loaded machine (commit fb54954), and again after 49.5 minutes on commit aec30a4, with the flow
-at eight threads beside two sign-off runs, after 37.5 minutes on commit c628922, after 39.9 minutes on commit 5b65d43 and after 28.3 minutes on commit de6b197.
+at eight threads beside two sign-off runs, after 37.5 minutes on commit c628922, after 39.9 minutes on commit
+5b65d43, after 28.3 minutes on commit de6b197 and after 27.2 minutes on commit 66a8d48.
 
 `make signoff` rebuilds both levels to GDS, writes the engine's views, runs `signoff` on each level and the project's
 own checks: the scan shift simulation (`tests/scan/run.sh`), flat timing with the insertion and skew report
