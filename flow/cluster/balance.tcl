@@ -75,6 +75,13 @@ proc tap_means {block register_taps} {
 # different nets by now: each net gets a stage of its own, which delays every load alike. One stage for
 # loads of two nets would leave the other net's driver with nothing to drive (run c07: wire15499).
 set ::balance_stages 0
+
+# A stage at the fork takes the master of the driver that it follows: a BUFx4 there drove the long
+# wires of both sides in its place and added 114 ps at once, where the gap was 29 to 77 ps (run c13t).
+proc driver_master {loads} {
+  return [[[[[[lindex $loads 0] getNet] getFirstOutput] getInst] getMaster] getName]
+}
+
 proc add_stage {loads cell x y} {
   set by_net [dict create]
   foreach load $loads {
@@ -136,14 +143,14 @@ for {set round 0} {1} {incr round} {
   set y [expr {$fork_y + 0.27 * ($round % 8)}]
   if {$earliest > $target + $tolerance} {
     set loads [list [[$block findInst clock_trunk_west] findITerm A] [[$block findInst clock_trunk_east] findITerm A]]
-    add_stage $loads $delay_buffer [expr {$fork_x - 4.0}] $y
+    add_stage $loads [driver_master $loads] [expr {$fork_x - 4.0}] $y
   } elseif {$latest > $target + $tolerance} {
     # a late tap can only be met by moving the target, so the engines get a stage too
     set loads [list [[$block findInst clock_trunk_west] findITerm A] [[$block findInst clock_trunk_east] findITerm A]]
-    add_stage $loads $delay_buffer [expr {$fork_x - 4.0}] $y
+    add_stage $loads [driver_master $loads] [expr {$fork_x - 4.0}] $y
   } elseif {$latest < $target - $tolerance} {
     set loads [list [[$block findInst clock_register_west] findITerm A] [[$block findInst clock_register_east] findITerm A]]
-    add_stage $loads $delay_buffer [expr {$fork_x + 4.0}] $y
+    add_stage $loads [driver_master $loads] [expr {$fork_x + 4.0}] $y
   } else {
     set early {}
     foreach mean $means tap $register_taps {

@@ -116,26 +116,12 @@ if {$repaired} {
 global_route -end_incremental
 eco_elapsed "global routes updated"
 
-if {$rerouted_nets > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
-    -droute_end_iter 64 -verbose 1
-  if {![design_is_routed]} {
-    error "ECO: design has unrouted nets"
-  }
-  set drc_report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $drc_report]]
-  close $drc_report
-  puts "ECO routing violations: $violations"
-  if {$violations > 0} {
-    error "ECO: $violations routing violations left"
-  }
-  eco_elapsed "detailed route done"
-}
+# Detailed routing has a session of its own (flow/common/eco_route.tcl), so that a pin that loses its
+# access can have its net's wires destroyed and the routing run again.
 if {$repaired} {
   filler_placement $::env(FILL_CELLS)
   check_placement
 }
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unchecked.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_preroute.odb
+puts "ECO nets left to route: $rerouted_nets"
 eco_elapsed finished

@@ -20,16 +20,25 @@ proc grt_repair_report {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# A second round repairs on the new routes: after the first, rerouting took the engine from setup
+# +59.3 ps on the repaired estimate to -99.5 ps with 186 slew violations (run e12), and detailed routing
+# to -182.1 ps.
+set grt_repair_rounds 2
 estimate_parasitics -global_routing
 grt_repair_report "before"
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin -verbose
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $grt_hold_margin -verbose
-detailed_placement
-check_placement -verbose
-global_connect
+for {set grt_round 1} {$grt_round <= $grt_repair_rounds} {incr grt_round} {
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin -verbose
+  repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $grt_hold_margin -verbose
+  detailed_placement
+  check_placement -verbose
+  global_connect
 
-# The whole design is routed again, with the stage's own settings.
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
-grt_repair_report "after"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+  grt_repair_report "after round $grt_round"
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [sta::max_slew_violation_count] == 0
+      && [sta::max_capacitance_violation_count] == 0} {
+    break
+  }
+}

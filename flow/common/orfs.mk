@@ -28,12 +28,19 @@ do-clock-picture:
 
 # POST-ROUTE ECO
 # Each step has a session of its own: extraction and figures of the input, Vt swaps in place,
-# extraction again, buffers with the changed nets routed again, and extraction and the check
-# against the input (flow/common/eco_check.tcl, eco_swap.tcl, eco.tcl). Where the buffer step fails,
-# its message stands in the log and the routed database goes on unchanged: the swapped database alone,
-# whose swapped nets the buffer step routes, read 706 to 14,209 routing violations a rule at sign-off
-# (run e12).
+# extraction again, buffers (eco.tcl) and the detailed routing of the changed nets (eco_route.tcl),
+# and extraction and the check against the input (flow/common/eco_check.tcl). Where the buffer step
+# fails, its message stands in the log and the routed database goes on unchanged: the swapped database
+# alone read 706 to 14,209 routing violations a rule at sign-off (run e12).
 ECO_CHECK = $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(COMMON_FLOW_DIR)/eco_check.tcl
+
+# Detailed routing of the buffer step (flow/common/eco_route.tcl): the changed nets first, and where the
+# router stops, the whole design again on its guides.
+ECO_ROUTE = ($(TIME_CMD) $(OPENROAD_CMD) -no_splash $(COMMON_FLOW_DIR)/eco_route.tcl) 2>&1 \
+		| tee $(LOG_DIR)/5_4_eco_route.log \
+	|| { echo "ECO: routing the changed nets failed (5_4_eco_route.log), the whole design is routed again"; \
+	     (ECO_ROUTE_ALL=1 $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(COMMON_FLOW_DIR)/eco_route.tcl) 2>&1 \
+		| tee $(LOG_DIR)/5_4_eco_route_all.log; }
 
 .PHONY: do-eco
 do-eco:
@@ -43,9 +50,10 @@ do-eco:
 	($(TIME_CMD) $(OPENROAD_CMD) -no_splash $(COMMON_FLOW_DIR)/eco_swap.tcl) 2>&1 | tee $(LOG_DIR)/5_4_eco_swap.log
 	(ECO_CHECK_ODB=5_4_eco_swapped.odb ECO_CHECK_SPEF=$(RESULTS_DIR)/5_4_eco_swapped.spef \
 		ECO_FIGURES=$(REPORTS_DIR)/5_4_eco_swapped.txt $(ECO_CHECK)) 2>&1 | tee $(LOG_DIR)/5_4_eco_swapped.log
-	($(TIME_CMD) $(OPENROAD_CMD) -no_splash $(COMMON_FLOW_DIR)/eco.tcl -metrics $(LOG_DIR)/5_4_eco.json) 2>&1 \
-		| tee $(LOG_DIR)/5_4_eco.log \
-		|| { echo "ECO: the buffer step failed (5_4_eco.log), the routed database stands unchanged"; \
+	rm -f $(RESULTS_DIR)/5_4_eco_preroute.odb $(RESULTS_DIR)/5_4_eco_unchecked.odb
+	{ ($(TIME_CMD) $(OPENROAD_CMD) -no_splash $(COMMON_FLOW_DIR)/eco.tcl -metrics $(LOG_DIR)/5_4_eco.json) 2>&1 \
+		| tee $(LOG_DIR)/5_4_eco.log && ($(ECO_ROUTE)); } \
+		|| { echo "ECO: the buffer step failed (5_4_eco.log, 5_4_eco_route*.log), the routed database stands unchanged"; \
 		     cp $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_4_eco_unchecked.odb; }
 	(ECO_CHECK_ODB=5_4_eco_unchecked.odb ECO_CHECK_SPEF=$(RESULTS_DIR)/5_4_eco.spef \
 		ECO_INPUT_FIGURES=$(REPORTS_DIR)/5_4_eco_input.txt $(ECO_CHECK)) 2>&1 | tee $(LOG_DIR)/5_4_eco_check.log

@@ -20,6 +20,7 @@ set block [ord::get_db_block]
 # Leaf means at SS: {driver instance name} -> mean arrival in ps.
 proc leaf_means {block} {
   estimate_parasitics -placement
+  set ::leaf_registers [dict create]
   set sums [dict create]
   set counts [dict create]
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
@@ -37,6 +38,7 @@ proc leaf_means {block} {
     }
     dict set sums $driver_name [expr {[dict get $sums $driver_name] + [dict get $corners slow] * 1e12}]
     dict incr counts $driver_name
+    dict lappend ::leaf_registers $driver_name [$inst findITerm CLK]
   }
   set means [dict create]
   dict for {name sum} $sums {
@@ -75,12 +77,21 @@ for {set round 0} {$round <= $leaf_rounds} {incr round} {
   if {[llength $early] == 0 || $round == $leaf_rounds} break
   foreach name $early {
     set driver [$block findInst $name]
-    set input [leaf_clock_input $driver]
-    if {$input eq "NULL"} {
-      error "leaf $name has no clock input"
-    }
+    set registers [dict get $::leaf_registers $name]
+    set output [[lindex $registers 0] getNet]
     lassign [location $driver] x y
-    insert_stage clock_leaf_delay_$stages $leaf_stage_cell [$input getNet] [list $input] $x $y
+    if {[llength [$output getITerms]] + [llength [$output getBTerms]] > [llength $registers] + 1} {
+      # A driver that also feeds other clock cells: the stage goes ahead of its registers alone, since
+      # one ahead of the driver delays the whole subtree, its latest registers too (run c13t: the
+      # cluster's leaves all rose by a stage a round, from 345.2 to 477.1 ps up to 454.0 to 585.5 ps).
+      insert_stage clock_leaf_delay_$stages $leaf_stage_cell $output $registers $x $y
+    } else {
+      set input [leaf_clock_input $driver]
+      if {$input eq "NULL"} {
+        error "leaf $name has no clock input"
+      }
+      insert_stage clock_leaf_delay_$stages $leaf_stage_cell [$input getNet] [list $input] $x $y
+    }
     incr stages
   }
 }
