@@ -18,7 +18,7 @@ repeat_far_clock_sinks [ord::get_db_block] BUFx4_ASAP7_75t_SL 40
 # routing in the one gcell column along that edge (36 to 47 overflows, runs c13u and c13v1). Each
 # clock buffer whose loads all lie in one region joins it, leaves first and then the levels above,
 # before each legalization of this step. The buffers then stand inside, but the column still
-# overflowed (run c13w1), since the signal nets into the region cross it too: see route.mk.
+# overflowed (run c13w1), since the signal nets into the region cross it too: see fastroute.tcl.
 proc join_clock_regions {block} {
   set joined 0
   for {set pass 0} {$pass < 16} {incr pass} {

@@ -23,7 +23,7 @@ CLUSTER_VIEWS_DIR = $(patsubst $(CURDIR)/%,%,$(ENGINE_VIEWS))
 CLUSTER_VIEWS = $(CLUSTER_VIEWS_DIR)/engine.lef $(CLUSTER_VIEWS_DIR)/engine_slow.lib $(CLUSTER_VIEWS_DIR)/engine_fast.lib \
 	$(CLUSTER_VIEWS_DIR)/engine_clock.tcl
 CLUSTER_RTL = $(sort $(wildcard rtl/cluster/*.sv)) $(sort $(wildcard rtl/common/*.sv))
-CLUSTER_SETTINGS = flow/cluster/config.mk flow/cluster/outline.tcl flow/cluster/cluster_flow.sdc \
+CLUSTER_SETTINGS = flow/cluster/config.mk flow/cluster/outline.tcl flow/cluster/fastroute.tcl flow/cluster/cluster_flow.sdc \
 	constraints/cluster_func.sdc constraints/engine_budget.tcl $(CLUSTER_VIEWS)
 CLUSTER_FLOORPLAN_SCRIPTS = flow/cluster/pins.tcl flow/cluster/engines.tcl flow/cluster/pdn.tcl
 CLUSTER_PLACE_SCRIPTS = flow/cluster/regions.tcl flow/cluster/scan_stitch.tcl flow/cluster/synchronizers.tcl flow/common/scan.tcl

@@ -75,6 +75,8 @@ export MAX_ROUTING_LAYER = M7
 # against 19 to 20 on M4 and M5; their leaf nets stay on the signal layers. The trunk took 274 to 277 ps
 # to the engine pins on the platform's M4 and up (runs c07 to c11).
 export MIN_CLK_ROUTING_LAYER = M6
+# Global-route layer adjustment (flow/cluster/fastroute.tcl), in every session that routes globally.
+export FASTROUTE_TCL = $(CLUSTER_FLOW_DIR)/fastroute.tcl
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

@@ -2,12 +2,8 @@
 # As in the engine, the route keeps the tree stage's repair, because repair on global-route parasitics
 # (run c06) worked for over 15 minutes on 3,976 setup endpoints without an end.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Every register of the merger's east end is fed across the west edge of its region, and the global
-# router leaves one overflow a gcell in the region's first gcell column (36 and 47 in all after 60 rounds
-# and 27 minutes a call, runs c13u and c13v1), with the region's clock buffers inside it or not (c13w1).
-# The detailed router, which sees the tracks themselves, takes that column; ten rounds keep each of
-# the step's four global routes near ten minutes.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The layer adjustment is set again ahead of the stage's first route.
+export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW_DIR)/fastroute.tcl
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the power grid analysis of the final report.
