@@ -408,6 +408,51 @@ tree on, the figures are those named in the row. DRC is the detailed router's co
      - 83 (M6, M7)
      - not run
      -
+   * - c13t
+     - the cluster on the views of e12 with the M8 mesh, no M7 pairs (records/closure-fourth.rst)
+     - tree stage, stopped in global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - leaf balance ran away (543 stages, leaves up to 585.5 ps); a fork stage added 114 ps, engine taps delayed to 383.1 ps
+   * - c13u
+     - c13t with the leaf and fork fixes
+     - global route, stopped (GRT-0116)
+     - not read
+     - not read
+     - not read
+     - 36 (M7 24), one gcell column at the east end's region edge
+     - not run
+     - registers' taps 524.7 to 543.7 ps against 535.1 ps (placement parasitics)
+   * - c13v1, c13v2, c13w1, c13w2, c13x1, c13x2, c13y1, c13y2, c13p
+     - trials on the east end's overflow: no leaf balance, leaves of the east end left out, clock buffers in their regions, clocks on M2 or M4 and up, -allow_congestion, a region adjustment, register padding
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 47 (c13v1); 1,862 after 10 rounds (c13y1); 4,240 (c13y2); the rest stopped in the extra rounds
+     - not run
+     - c13y1 stopped on EST-0005, c13p crashed in the legalizer (checkPadding)
+   * - c13f
+     - c13w1 with the layer adjustment 0.15
+     - global route with its repair and second balance
+     - +2.8 (global routes)
+     - not read
+     - +11.1 (global routes)
+     - 0
+     - not run
+     - engine taps 249.4 to 250.5 ps, registers' taps 490.3 to 518.3 ps against 510.0 ps
+   * - e13a
+     - the ECO stage on the routed engine of e12, routing in its own session
+     - ECO routed
+     - +32.9 (extracted)
+     - not read
+     - +2.6 (FF)
+     - 0
+     - 0 after routing the whole design again on its guides; the changed nets alone stopped on DRT-1231 three times
+     - slew pins 108 at SS, 59 at FF (from 238 and 117)
 
 Records:
 
@@ -430,3 +475,5 @@ Records:
 - `records/boundary-views.rst`: the engine's views against flat timing at the boundary, and shift coverage of
   each level (rep-02 to rep-04)
 - `records/eco-first.rst`: the post-route ECO stage on the routed e11 engine (e12a to e12c)
+- `records/closure-fourth.rst`: the top's clock balance, its east-end overflow and the ECO's routing (c13t to c13f,
+  e13a, e13t)
