@@ -23,7 +23,10 @@ if {[info exists ::env(ECO_INPUT_FIGURES)]} {
   if {[llength $worse] > 0} {
     error "ECO: worse than its input: [join $worse {, }]"
   }
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  # The database goes on as it was read: extraction rewrites every net's wire in this session and drops
+  # the router's patches, which sign-off then read as 14,180 M2 minimum-area and 800 to 4,809 corner
+  # spacing violations a layer, with wires missing from the GDS (runs e12 and e13 of release 1.0).
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_CHECK_ODB) $::env(RESULTS_DIR)/5_4_eco.odb
 } else {
   eco_print input $figures
   set file [open $::env(ECO_FIGURES) w]

@@ -30,8 +30,7 @@ do-clock-picture:
 # Each step has a session of its own: extraction and figures of the input, Vt swaps in place,
 # extraction again, buffers (eco.tcl) and the detailed routing of the changed nets (eco_route.tcl),
 # and extraction and the check against the input (flow/common/eco_check.tcl). Where the buffer step
-# fails, its message stands in the log and the routed database goes on unchanged: the swapped database
-# alone read 706 to 14,209 routing violations a rule at sign-off (run e12).
+# fails, its message stands in the log and the routed database goes on unchanged.
 ECO_CHECK = $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(COMMON_FLOW_DIR)/eco_check.tcl
 
 # Detailed routing of the buffer step (flow/common/eco_route.tcl): the changed nets first, and where the
