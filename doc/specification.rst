@@ -651,7 +651,9 @@ than 40 um from its driver
 flip-flop behind it. A gate whose sinks reach the floor in no bin gets a floor of a quarter of its sinks and bins of
 twice and four times the size, so that a narrow gate spread wide (the write queue's incoming gate, 44 flip-flops over
 101 x 58 um) is cloned too. The leaf balance then times every leaf by the mean arrival of its flip-flops and
-delays the early leaves in small steps up to 40 ps below the 99th percentile (``flow/engine/leaf_balance.tcl``).
+delays the early leaves in small steps up to 40 ps below the 99th percentile (``flow/engine/leaf_balance.tcl``). A
+leaf driver that also feeds other clock cells gets its stage ahead of its own flip-flops only, since a stage ahead of
+the driver delays the whole subtree below it (run c13t: at the top, all leaves rose a stage a round).
 
 The 32 SRAM clock gates are taken off the net before the builder runs and hung on a branch of their own afterwards
 (``flow/engine/sram_clock.tcl``):
@@ -684,14 +686,16 @@ M4 and M5, and their leaf nets on the signal layers. The lengths from the centre
 construction.
 
 After the tree is built, far registers get repeaters as in the engine, and the engine's leaf balance evens out the
-trees below the register taps. ``flow/cluster/balance.tcl`` then brings the four engine taps within 12 ps of the
+trees below the register taps. Every clock buffer whose loads all lie in one spine region joins that region, so that
+legalization keeps it beside its registers. ``flow/cluster/balance.tcl`` then brings the four engine taps within 12 ps of the
 latest and adds delay stages until the registers under every register tap are clocked the engine's internal
 latency after the engine taps. That latency is the mean flip-flop arrival at SS of the engine whose views the top
 is built on, which the slow view's session writes beside the views (``engine_clock.tcl``); the placed engine's views
 of CI carry ``engine_insertion_target`` there. The stages go in behind the register fork while even the latest tap is
-early, then ahead of each register tap that is still early, or behind the engine fork when a tap comes late. The
-same balance runs again on the global routes' parasitics ahead of the repair on global routes
-(``flow/cluster/grt_balance.tcl``), and flat timing reads it once more after detailed routing. The engine views add
+early, then ahead of each register tap that is still early, or behind the engine fork when a tap comes late. A stage
+at a fork takes the master of the driver that it follows, since a weaker one drives the fork's long wires itself (a
+BUFx4 there added 114 ps, run c13t). The same balance runs again on the global routes' parasitics after the repair
+on global routes (``flow/cluster/grt_balance.tcl``), and flat timing reads it once more after detailed routing. The engine views add
 the engine's own tree to the arrival at its ``clk`` pin, so the trunk's share is read at the engine taps.
 
 Port budgets count from the mean clock arrival at the port registers, not from the ``clk`` port. The insertion delay

@@ -453,6 +453,24 @@ tree on, the figures are those named in the row. DRC is the detailed router's co
      - 0
      - 0 after routing the whole design again on its guides; the changed nets alone stopped on DRT-1231 three times
      - slew pins 108 at SS, 59 at FF (from 238 and 117)
+   * - e13
+     - release 1.0, commit f8c6bcd (records/release-1.0.rst)
+     - GDS, sign-off
+     - +19.9 (sign-off)
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0 (sign-off routing, DRC and LVS pass)
+     - 55.23%, 49,737 cells; flip-flops 252.7 to 305.8 ps in the flow, mean 267.6 ps extracted
+   * - c13
+     - release 1.0 on the views of e13
+     - GDS, sign-off
+     - +133.0 (ECO check)
+     - 0
+     - -0.7 (FF, 1 endpoint)
+     - 0
+     - 0 (sign-off routing and LVS pass)
+     - flat insertion 600.1 ps and skew 89.6 ps at SS; IR VDD 1.87%, VSS 2.48%
 
 Records:
 
@@ -477,3 +495,4 @@ Records:
 - `records/eco-first.rst`: the post-route ECO stage on the routed e11 engine (e12a to e12c)
 - `records/closure-fourth.rst`: the top's clock balance, its east-end overflow and the ECO's routing (c13t to c13f,
   e13a, e13t)
+- `records/release-1.0.rst`: release 1.0, ``make signoff`` from a clean checkout (e13, c13)

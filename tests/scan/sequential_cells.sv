@@ -54,3 +54,55 @@ module ICGx1_ASAP7_75t_R (
 
     assign GCLK = CLK & enable;
 endmodule
+
+// The sized SLVT gates of the engine's clock tree (flow/engine/clock_pre.tcl), the same function.
+module ICGx2_ASAP7_75t_SL (
+    output logic GCLK,
+    input  logic ENA,
+    input  logic SE,
+    input  logic CLK
+);
+    logic enable;
+
+    always_latch begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx3_ASAP7_75t_SL (
+    output logic GCLK,
+    input  logic ENA,
+    input  logic SE,
+    input  logic CLK
+);
+    logic enable;
+
+    always_latch begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module ICGx5_ASAP7_75t_SL (
+    output logic GCLK,
+    input  logic ENA,
+    input  logic SE,
+    input  logic CLK
+);
+    logic enable;
+
+    always_latch begin
+        if (!CLK) begin
+            enable = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+endmodule

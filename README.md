@@ -8,19 +8,13 @@ the codes with a block-adaptive Golomb-Rice coder. The top merges the engines' r
 The engine is hardened once (16 SRAM macros) and placed eight times, four in R0 north of a west-east bus spine and
 four in MX south of it.
 
-![Routed engine](runs/engine_route.png)
+![Routed cluster](runs/cluster_route.png)
 
-The design is **not signed off**.
-
-The figures of record are those of the first full pass: `make signoff` from a clean checkout of commit 93622cb
-(runs e11 and c11, [runs/records/release-first.rst](runs/records/release-first.rst)). A third closure round then
-redesigned the clock distribution at both levels and added a post-route ECO stage, a flat clock and hold report,
-the hand-off views (`make handoff`) and the integration notes ([doc/integration.rst](doc/integration.rst)). Its
-engine (run e12) clocks its flip-flops at a mean of 260.1 ps against 312.2 ps before, and its trunk trial (c12t)
-reaches the engine pins in about 251 ps against 275 ps, but neither level reached a passing build in this round:
-the ECO stage's buffer step fails on e12, and the cluster's run c12 overflowed in global routing
-([runs/records/closure-third.rst](runs/records/closure-third.rst),
-[runs/records/clock-redesign.rst](runs/records/clock-redesign.rst)).
+The design is **not signed off**. Release 1.0 is commit f8c6bcd: `make signoff` ran on a clean clone with an
+empty build folder ([runs/records/release-1.0.rst](runs/records/release-1.0.rst), runs e13 and c13). The run
+started on 41e8b81, took two cluster-only commits before any cluster stage ran, and was restarted once on f8c6bcd
+after the engine's ECO check was found to drop the router's patches; the stages whose inputs had not changed were
+kept by their content hashes, as the record says.
 
 RTL freeze: the RTL is frozen at commit 93622cb. Its one change after the first freeze (77880c0, the merger's output
 lanes) arms the engine's simulation checks on reset, because the cluster's gate simulation failed on them (run
@@ -28,68 +22,63 @@ c10); synthesis does not see it. Later RTL changes need a reason from a report, 
 
 ## Targets and measured results
 
+Figures from release 1.0 (runs e13 and c13, commit f8c6bcd) unless a row names another run.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| tile period of one engine (bench) | at most 2,300 cycles | 2,164 | `engine_tb +test=workload` |
+| tile period of one engine (bench) | at most 2,300 cycles | 2,164 | e13, `signoff run` (bench) |
 | sustained input rate (bench) | at least 7 samples a cycle | 7.568 | `cluster_tb +test=workload` |
 | tile period (cycle model) | at most 2,300 cycles | 2,151 (2,183 to last code word) | `model/cycle_model.py` |
 | loop from neighbor read to write-back | at most 12 cycles | 12 | `tests/latency/run.sh` |
 | west port to buffer write, every engine | at most 7, equal | 6 | `tests/latency/run.sh` |
 | engine to east port, every engine | at most 7, equal | 3 to the output lane, 6 to out_valid | `tests/latency/run.sh` |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 | engine 28 and 19, cluster 29 and 19 | `signoff run --only mutants` |
-| routing | no violation | engine 0 after 26 minutes, cluster 0 after 29 minutes (e09 and c10 also 0) | runs e11, c11 |
-| partition utilization | 54% | 54.87% (routed engine), 54.1% (e06) | runs e09, e11, `scripts/shares.tcl` |
-| hold buffers | under 10% of cell area | engine 4.10%, top 5.82% (both routed) | runs e11, c11, `scripts/shares.tcl` |
-| SLVT share | at most 35% of cells | engine 12.78%, top 5.92% | runs e11, c11, `scripts/shares.tcl` |
-| channels between partitions | at most 12 um | 11.664 um (spine 43.2 um) | run c11, `scripts/shares.tcl` |
-| die outline | about twice as wide as tall | 686.4 x 341.3 um (2.01) | run c11 |
-| cells | about 206,000 | 402,774 flat (engine 46,707, top 29,118) | runs e11, c11, `scripts/shares.tcl` |
-| engine insertion at SS, flow estimate | budget 300 ps mean, 330 ps latest | 312.2 ps mean after the leaf balance, leaves 285.9 to 361.8 ps, SRAM pins 30.1 to 35.5 ps ahead | runs e09, e11, `make engine-cts` |
-| trunk to engine pins at SS, flow estimate | budget 250 ps | 274.2 to 276.7 ps at the taps | runs c10, c11, `make cluster-cts` |
-| top registers at SS, flow estimate | engine taps + 300 ps | 566.4 to 582.4 ps by tap, against 575.5 ps | runs c10, c11, `make cluster-cts` |
-| engine sign-off (`signoff run signoff/engine.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (DRC, LVS traced, equivalence, gate simulation, mutants, IR and record among them); slack, clocks and electrical are open (signoff/pending) | run e11, `make signoff` and a run on its build at the final commit |
-| engine setup at SS, func | met | -11.8 ps, 2 endpoints (to an SRAM's write data) | runs e09, e11, `signoff run` |
-| engine hold at FF | met | -5.0 ps, 29 endpoints (to an SRAM's write address) | runs e09, e11, `signoff run` |
-| engine slew | 320 ps | 60 pins over at SS, 19 at TT, 18 at FF | runs e09, e11, `signoff run` |
-| engine clock-pin slew at TT | at most 60 ps | 304.2 ps on 7 of 9,362 pins (e06: 159 ps on 765) | runs e09, e11, `signoff run` |
-| static IR drop | 3% a rail (0.5% engine, 2.5% top) | engine: VDD 0.33%, VSS 0.28%; top (engines at their run's power): VDD 2.55%, VSS 3.19% (c09 on the e06 views: 2.52%, 3.16%) | runs e09, e11, c10, c11, `signoff run` |
-| engine DRC, LVS, equivalence, gate simulation | clean | pass (LVS traced; SRAMs as LEF black boxes) | runs e09, e11, `signoff run` |
-| cluster sign-off (`signoff run signoff/cluster.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (DRC, LVS traced, equivalence, RTL comparison, gate simulation, crossings, mutants and record among them); slack (hold), electrical (slew) and ir are open (signoff/pending), and levels is open because the engine's run is. The `make signoff` run read SIGNOFF FAIL only on the two pending rows that nothing failed under (gate simulation, record), now removed | run c11, `make signoff` and a run on its build at the final commit |
-| cluster setup at SS / hold at FF | met | +37.1 ps / -5.0 ps (4 endpoints, column station 3 to the east port's arrival register) | runs c10, c11, `signoff run` |
-| cluster slew / clock-pin slew | 320 ps / 60 ps at TT | 4 pins at SS (worst 341.2 ps) / met | runs c10, c11, `signoff run` |
-| cluster gate simulation | pass | pass: every test from every start, with the engine's checks armed on reset (c10 failed on them) | run c11, `signoff run` |
-| flat timing, func, SS | met | setup -9.7 ps (inside engine n2, as in the engine's own -11.8 ps), hold +14.8 ps | runs e11 and c11, `scripts/flat_timing.sh` |
-| flat timing, shift, SS | met | setup +734.2 ps, hold +14.8 ps | runs e11 and c11, `scripts/flat_timing.sh` with scan_en free |
-| flat timing, func, FF / shift, FF | met | setup +203.8 ps, hold -8.0 ps (an engine scan_out to a top flip-flop's SI) / setup +999.2 ps, hold -8.0 ps on the same path | runs e11 and c11, `scripts/flat_timing.sh` |
-| insertion across both levels | at most 600 ps | 694.3 ps at SS to the latest flip-flop (engines 542.6 to 694.3, top 498.5 to 632.1), 521.2 ps at FF | runs e11 and c11, `scripts/flat_timing.sh` |
-| skew across both levels | at most 100 ps | clk 195.8 ps at SS (131.4 inside each engine, 133.6 at the top) and 149.6 ps at FF; csr_clk 68.0 ps at SS, 60.6 at FF | runs e11 and c11, `scripts/flat_timing.sh` |
-| scan shift through every chain | every chain | pass: the engine's 4 chains (2,340 and 2,341 flip-flops); the cluster's 16 clk chains (4,935 to 4,938) and its csr_clk chain (231) | runs e11, c11, `tests/scan/run.sh` in `make signoff` |
-| engine power (workload, TT) | | 48.4 mW, 37.0 mW of it in the SRAMs (estimate) | run e06, `signoff run` |
+| engine sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, routing, equivalence, gate simulation, IR, mutants among them); fails: clocks (clock-pin slew) and slack (a pending row that nothing fails under any more, now removed); open: electrical (slew) | e13 |
+| engine setup at SS / hold at FF | met | +19.9 ps / +0.9 ps (e12: -182.1 ps / +1.9 ps; e11: -11.8 ps / -5.0 ps) | e13 |
+| engine slew | 320 ps | 20 pins over at SS, 8 at TT and FF (worst 423.2 ps); 51 and 12 before the ECO stage | e13 |
+| engine clock-pin slew at TT | at most 60 ps | 93.2 ps on 666 of 9,362 pins, behind the leaf balance's stages (e12: met) | e13 |
+| engine IR drop | 0.5% a rail | VDD 0.293%, VSS 0.306% | e13 |
+| engine power (workload, TT) | | 50.6 mW (an estimate: the SRAM model) | e13 |
+| engine insertion at SS, flow estimate | 250 ps mean, 280 ps latest | flip-flops 252.7 to 305.8 ps; extracted mean 267.6 ps | e13, `make engine-cts`, engine_clock.tcl |
+| trunk to engine pins at SS, global routes | 230 ps | 249.8 to 250.9 ps | c13 |
+| top registers at SS, global routes | engine taps + engine mean | 503.3 to 523.8 ps by tap against 518.0 ps | c13 |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (DRC, LVS traced, routing, equivalence, RTL comparison, gate simulation, crossings, mutants among them); fails: clocks (clock-pin slew), levels (the engine's run fails), and ir and electrical on pending rows that nothing fails under any more, now removed; open: slack (hold) | c13 |
+| cluster setup at SS / hold at FF | met | +133.0 ps / -0.7 ps on 1 of 11,522 endpoints (deal.fill_bound scan input); -20.6 ps before the ECO stage (c11: +37.1 / -5.0 ps) | c13 |
+| cluster slew / clock-pin slew at TT | 320 ps / 60 ps | met (c11: 4 pins) / 90.4 ps on 131 of 4,328 pins, behind the leaf balance's stages | c13 |
+| static IR drop at the top | 2.5% a rail | VDD 1.87%, VSS 2.48% (c11: 2.55%, 3.19%) | c13 |
+| cluster routing, LVS, equivalence, gate simulation, mutants | clean | pass | c13 |
+| flat timing, func, SS / FF | met | setup -79.4 ps (scan_in[1] into engine n0's SI), hold +22.8 ps / setup +85.7 ps, hold -9.8 ps (out_ready to east.tile_done) | e13 and c13, `scripts/flat_timing.sh` |
+| flat timing, shift, SS / FF | met | setup +751.8 ps, hold +22.8 ps / setup +1,006.9 ps, hold -1.4 ps | e13 and c13, `scripts/flat_timing.sh` |
+| insertion across both levels | at most 600 ps | 600.1 ps at SS (engine n0's latest flip-flop; engines 587.2 to 600.1, top 510.5 to 591.0), 423.8 ps at FF (c11: 694.3 ps) | e13 and c13, `scripts/flat_timing.sh` |
+| skew across both levels | at most 100 ps | clk 89.6 ps over the flip-flops, 93.5 ps with the SRAM pins at SS (80.6 inside each engine, 80.5 at the top), 78.9 ps at FF; csr_clk 53.9 ps (c11: 195.8 ps) | e13 and c13, `scripts/flat_timing.sh` |
+| hold buffers | under 10% of cell area | engine 5.38%, top 6.23%, flat 5.43% | e13 and c13, `scripts/shares.tcl` |
+| SLVT share | at most 35% of cells | engine 12.91%, top 5.71%, flat 12.41% | e13 and c13, `scripts/shares.tcl` |
+| partition utilization | 54% (53.5 to 54.5%) | 55.23% | e13, `scripts/shares.tcl` |
+| channels between partitions | at most 12 um | 11.664 um (spine 44.82 um) | c13, `scripts/shares.tcl` |
+| die outline | about twice as wide as tall; 230,000 to 242,000 um2 | 686.4 x 348.3 um (1.97), 239,090 um2; engine 159.84 x 145.26 um, 23,218 um2 | c13, e13 |
+| cells | about 206,000 | 427,951 flat (engine 49,737, top 30,055) | e13 and c13, `scripts/shares.tcl` |
 
-The flow estimates are read with placement parasitics in the flow's own session. Figures from the SRAM's typical-only
-view are estimates. The runs are recorded in [runs/](runs/index.rst).
+The flow estimates are read in the flow's own session. Figures from the SRAM's typical-only view are estimates. The
+runs are recorded in [runs/](runs/index.rst).
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the reference and cycle models; the full RTL of both levels
-(frozen); both testbenches with coverage and mutants in CI; constraints of both levels in both modes; the engine
-through routing, GDS and its views; the cluster's die derived from the engine outline at 2.01:1.
+(frozen); both testbenches with coverage and mutants in CI; constraints of both levels in both modes; both levels
+through routing, the post-route ECO stage, GDS and views; the engine's routing, DRC, LVS, setup, hold and IR at
+sign-off; the cluster's routing, LVS, setup, slew and IR at sign-off; flat skew within 100 ps; `make handoff`, `make clock-report` and the integration notes.
 
 Open (signoff/pending has each row with its figure):
-- Engine: slew (238 pins at SS on the routed e12, 176 after the ECO's Vt swaps), setup at SS (-182.1 ps routed
-  in e12, +17.2 ps after the swaps), insertion over its new budget (flip-flops 254.6 to 317.1 ps in the flow
-  against 280 ps latest, mean 260.1 ps against 250), utilization not measured on e12, and the ECO stage's buffer
-  step, which stops with DRT-1231 on e12 (it routed clean on e11). Hold and clock-pin slew pass in e12.
-- Cluster: hold -5.0 ps at FF and slew on 4 pins (c11), IR drop (c11: VDD 2.55%, VSS 3.19%; the new M8 mesh reads
-  1.88% and 2.45% on c11's database, run c12i-a, not yet in a full run), the trunk at about 251 ps against 230, and
-  run c12's global-route overflow, after which the M7 strap pairs over the engines were taken out.
-- Flat timing and the clock and hold report (both from c11 with e11): insertion 694.3 ps at SS, skew 195.8 ps,
-  hold -8.0 ps at FF across the boundary. The engine views now get early derates in the cluster's constraints for
-  what `write_timing_model` leaves out (runs rep-02, rep-04), and the engine's shift constraints leave scan_en free,
-  because held at 1 it left 8,000 flip-flops unclocked in that mode (run rep-03). Neither has run in a full build.
-- The design holds 402,774 cells flat against the 206,000 of the requirements; the specification gives the cells by
-  unit (runs e11h, c11h). ENGINES stays 8 for the rate.
+- Clock-pin slew at TT at both levels (engine 93.2 ps on 666 pins, cluster 90.4 ps on 131): the leaf balance's
+  BUFx2 stages now drive registers directly where a leaf also feeds other clock cells (450 such stages in the
+  engine). Not yet changed in the flow.
+- Engine: 20 slew pins at SS after the ECO stage; insertion over its budget (flip-flops 252.7 to 305.8 ps in the
+  flow against 280 ps, extracted mean 267.6 ps against 250); utilization 55.23% against the 53.5 to 54.5% band.
+- Cluster: hold -0.7 ps at FF on one scan input after the ECO stage; the trunk at 249.8 to 250.9 ps against 230.
+- Flat timing: setup -79.4 ps at SS in func on a scan_in port into an engine, hold -9.8 ps at FF on out_ready,
+  and insertion 600.1 ps at SS, 0.1 ps over its limit; skew meets its limit in both corners.
+- The design holds 402,774 cells flat (runs e11, c11) against the 206,000 of the requirements; the specification
+  gives the cells by unit (runs e11h, c11h). ENGINES stays 8 for the rate.
 - A tile longer than one record continues in further records, so the requirement's contiguous length-headed tile
   record is not met as written (see *Dieppe-ICE specification*, section Records and merger).
 - Mutant survivors that no port can reach: in the engine, result_port's head_full on a grant without a record (an
@@ -126,20 +115,23 @@ own checks: the scan shift simulation (`tests/scan/run.sh`), flat timing with th
 (`scripts/flat_timing.sh`), the hold-buffer, SLVT, utilization and channel figures (`scripts/shares.tcl`), the
 latency check and the four-state reset simulation. It takes hours and runs outside CI. The stages are
 `engine-synth`, `engine-floorplan`, `engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-eco`,
-`engine-final` and `engine-abstract`, and the same for `cluster-`. Global routing at both levels ends with one repair on the global
-routes' parasitics and a second global route (`flow/common/grt_repair.tcl`). A stage is redone when the content
+`engine-final` and `engine-abstract`, and the same for `cluster-`. Global routing at both levels ends with a repair on the global
+routes' parasitics and a global route again, in a second round where the first leaves a miss
+(`flow/common/grt_repair.tcl`); the cluster routes globally at a layer adjustment of 0.15
+(`flow/cluster/fastroute.tcl`). The ECO stage swaps Vt in place, adds buffers, routes the changed nets and, where
+the router stops, the whole design again on its guides. A stage is redone when the content
 of its inputs, the tool versions or the thread count change; the recorded runs use eight threads. Build outputs go
 to `build/`.
 
 The engine's `signoff run` goes beside the cluster's build (`ENGINE_SIGNOFF_CORES`, six by default) and ends
 before the cluster's run (`SIGNOFF_CORES`), since the cluster's levels check reads the engine run's report. Both
-runs write their figures to runs/signoff.csv (`--record`). On a clean clone of commit 93622cb with
-`SIGNOFF_CORES=14`, `make signoff` took 3 h 1 min (runs e11 and c11) and ended with `7 passed, 4 failed`: the two
-sign-off runs (engine SIGNOFF OPEN, cluster SIGNOFF FAIL on two pending rows that nothing failed under any more),
-flat timing (insertion, skew and hold miss) and shares (utilization). Scan shift, latency and the reset simulation
-passed. The later commits change the benches' layout, the pending list, runs/ and the flat-timing script's shift
-mode; both levels' sign-off and the shift flat timing ran again on that build with them
-(runs/records/release-first.rst).
+runs write their figures to runs/signoff.csv (`--record`). Release 1.0 (commit f8c6bcd, runs e13 and c13) is the
+last `make signoff` from a clean clone: the engine took 75 minutes to its routed database and 25 to its ECO, GDS
+and views, the cluster 15 minutes to its tree and 101 from global routing to GDS, the cluster's `signoff run` 40 minutes at 14 cores (DRC 2,318 s). The
+project's checks on that build: flat timing, shares, latency, the reset simulation and the clock report were run
+beside the cluster's sign-off on the same build; the scan check of the release commit stops on the three sized
+clock-gate cells that its harness had no model for, and passed on the same build with those models added after the
+release (runs/records/release-1.0.rst).
 
 ## Layout of the repository
 
