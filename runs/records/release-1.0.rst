@@ -118,7 +118,11 @@ same scripts ran on the same build beside the cluster's sign-off, from the relea
   did not have. With the three models added after the release (the kit ICG's function), the same build passed every
   chain: the engine's 4 (2,340 and 2,341 flip-flops) and the cluster's 16 clk chains (4,935 to 4,938) and its
   csr_clk chain (231).
-* Clock and hold report (``make clock-report``): {CLOCKREP}
+* Clock and hold report (``make clock-report``, 17 minutes; excerpt in runs/clock_hold_report.txt): at SS in func,
+  each engine's flip-flops from 512.5 to 600.1 ps with 74.7 ps of skew, 291.7 ps of it from the engine's clk pin to
+  its mean flip-flop; the top's clk registers 510.5 to 591.0 ps (80.5 ps); the SRAM pin channels 507.1 to 525.1 ps,
+  1.4 ps apart over the eight copies and 32.9 to 38.6 ps ahead of the flip-flops' mean. At FF: engines 61.5 ps and
+  the top 66.1 ps of skew, hold WNS -9.8 ps. Hold-buffer and SLVT shares as above.
 
 Verdicts
 ========

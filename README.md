@@ -12,8 +12,8 @@ four in MX south of it.
 
 The design is **not signed off**. Release 1.0 is commit f8c6bcd: `make signoff` ran on a clean clone with an
 empty build folder ([runs/records/release-1.0.rst](runs/records/release-1.0.rst), runs e13 and c13). The run
-started on 41e8b81, took two cluster-only commits before any cluster stage ran, and was restarted once on f8c6bcd
-after the engine's ECO check was found to drop the router's patches; the stages whose inputs had not changed were
+started on 41e8b81, took the cluster's global-route commit 3004fec before any cluster stage ran, and was restarted
+once on f8c6bcd after the engine's ECO check was found to drop the router's patches; the stages whose inputs had not changed were
 kept by their content hashes, as the record says.
 
 RTL freeze: the RTL is frozen at commit 93622cb. Its one change after the first freeze (77880c0, the merger's output
@@ -77,7 +77,8 @@ Open (signoff/pending has each row with its figure):
 - Cluster: hold -0.7 ps at FF on one scan input after the ECO stage; the trunk at 249.8 to 250.9 ps against 230.
 - Flat timing: setup -79.4 ps at SS in func on a scan_in port into an engine, hold -9.8 ps at FF on out_ready,
   and insertion 600.1 ps at SS, 0.1 ps over its limit; skew meets its limit in both corners.
-- The design holds 402,774 cells flat (runs e11, c11) against the 206,000 of the requirements; the specification
+- `make handoff` was not run again on the release build; its record is that of e11 and c11 (runs h01 to h03).
+- The design holds 427,951 cells flat (e13, c13; 402,774 in e11 and c11) against the 206,000 of the requirements; the specification
   gives the cells by unit (runs e11h, c11h). ENGINES stays 8 for the rate.
 - A tile longer than one record continues in further records, so the requirement's contiguous length-headed tile
   record is not met as written (see *Dieppe-ICE specification*, section Records and merger).
@@ -128,8 +129,8 @@ before the cluster's run (`SIGNOFF_CORES`), since the cluster's levels check rea
 runs write their figures to runs/signoff.csv (`--record`). Release 1.0 (commit f8c6bcd, runs e13 and c13) is the
 last `make signoff` from a clean clone: the engine took 75 minutes to its routed database and 25 to its ECO, GDS
 and views, the cluster 15 minutes to its tree and 101 from global routing to GDS, the cluster's `signoff run` 40 minutes at 14 cores (DRC 2,318 s). The
-project's checks on that build: flat timing, shares, latency, the reset simulation and the clock report were run
-beside the cluster's sign-off on the same build; the scan check of the release commit stops on the three sized
+project's checks on that build: flat timing, shares, latency, the reset simulation and the clock report
+(runs/clock_hold_report.txt) were run beside the cluster's sign-off on the same build; the scan check of the release commit stops on the three sized
 clock-gate cells that its harness had no model for, and passed on the same build with those models added after the
 release (runs/records/release-1.0.rst).
 
