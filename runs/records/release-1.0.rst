@@ -115,8 +115,9 @@ same scripts ran on the same build beside the cluster's sign-off, from the relea
 * Latency (``tests/latency/run.sh``) and the four-state reset simulation (``tests/reset_x/run.sh``): pass.
 * Scan shift (``tests/scan/run.sh``): on the release commit it stops with ``no model for ICGx2_ASAP7_75t_SL,
   ICGx3_ASAP7_75t_SL, ICGx5_ASAP7_75t_SL``, the sized clock gates of the redesigned engine tree, which its cell models
-  did not have. With the three models added after the release (the kit ICG's function), the same build passed every
-  chain: the engine's 4 (2,340 and 2,341 flip-flops) and the cluster's 16 clk chains (4,935 to 4,938) and its
+  did not have. With the three models added after the release (the kit ICG's function, written for each Vt flavour;
+  a first version named them SLVT only and Verilator then saw each defined three times, with a warning), the same
+  build passed every chain: the engine's 4 (2,340 and 2,341 flip-flops) and the cluster's 16 clk chains (4,935 to 4,938) and its
   csr_clk chain (231).
 * Clock and hold report (``make clock-report``, 17 minutes; excerpt in runs/clock_hold_report.txt): at SS in func,
   each engine's flip-flops from 512.5 to 600.1 ps with 74.7 ps of skew, 291.7 ps of it from the engine's clk pin to

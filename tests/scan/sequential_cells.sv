@@ -55,8 +55,8 @@ module ICGx1_ASAP7_75t_R (
     assign GCLK = CLK & enable;
 endmodule
 
-// The sized SLVT gates of the engine's clock tree (flow/engine/clock_pre.tcl), the same function.
-module ICGx2_ASAP7_75t_SL (
+// The sized gates of the engine's clock tree (flow/engine/clock_pre.tcl), the same function; run.sh writes each Vt flavour.
+module ICGx2_ASAP7_75t_R (
     output logic GCLK,
     input  logic ENA,
     input  logic SE,
@@ -73,7 +73,7 @@ module ICGx2_ASAP7_75t_SL (
     assign GCLK = CLK & enable;
 endmodule
 
-module ICGx3_ASAP7_75t_SL (
+module ICGx3_ASAP7_75t_R (
     output logic GCLK,
     input  logic ENA,
     input  logic SE,
@@ -90,7 +90,7 @@ module ICGx3_ASAP7_75t_SL (
     assign GCLK = CLK & enable;
 endmodule
 
-module ICGx5_ASAP7_75t_SL (
+module ICGx5_ASAP7_75t_R (
     output logic GCLK,
     input  logic ENA,
     input  logic SE,

@@ -85,7 +85,7 @@ Open (signoff/pending has each row with its figure):
 - Mutant survivors that no port can reach: in the engine, result_port's head_full on a grant without a record (an
   assertion forbids it), a record-slot clock gate inverted, and rice_coder's current_tile captured every cycle; in the
   cluster, fill_writer's beat_first stuck at 1 and record_buffer's slot 0 word 22 enable.
-- Repeated code that `duplicates` still lists: the DUT declarations of the reset simulations and the latency bench,
+- Repeated code that `duplicates` still lists: the four clock-gate models of the scan check (one for each size), the DUT declarations of the reset simulations and the latency bench,
   the outline preamble of the cluster's trunk and grid scripts, and the six-line arming of the checks in eight
   engine modules (frozen RTL).
 
@@ -103,7 +103,7 @@ project's latency and reset checks, the engine through global placement with its
 the engine's views from that placement, the cluster's synthesis, and `signoff run --early` on both levels. The
 steps run in three lanes side by side: the flow at eight threads, the cluster's function run, and the rest
 (`CI_CORES`, 15 by default). On a clean clone with an empty HOME it ended with `12 passed, 0 failed` after
-11.7 minutes on commit e91b22c, with other runs on the machine; the sequential CI before took 27.2 minutes.
+11.7 minutes on commit e91b22c, and after 12.5 minutes on 579e185 beside the release run's project checks; the sequential CI before took 27.2 minutes.
 
 `make handoff` writes the views of both levels for the chip into build/handoff/ from the final databases: GDS, LEF,
 Liberty at slow, fast and typical, netlists with and without physical cells, SPEF for SS, FF and TT, the SDC of both
