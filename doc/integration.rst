@@ -4,15 +4,15 @@ Dieppe-ICE integration notes
 
 The Dieppe-ICE cluster is a hard block in ASAP7 at 800 MHz with eight compression engines on a west-east bus spine.
 The chip places four copies of it, and the four must present the same clock insertion and port budgets. Every
-figure here comes from the routed engine of run e11 and the routed cluster of run c11, both built by ``make signoff``
-from commit 93622cb. The cluster is not signed off.
+figure names its run: release 1.0 (engine e13, cluster c13, ``make signoff`` on commit f8c6bcd) where it was read
+again, and otherwise the first full pass (engine e11, cluster c11, commit 93622cb). The cluster is not signed off.
 
 Outline
 =======
 
-The die is 686.448 x 341.28 um (234,271 um2, run c11), derived from the engine outline as *Dieppe-ICE
+The die is 686.448 x 348.3 um (239,090 um2, run c13), derived from the engine outline as *Dieppe-ICE
 specification*, section Floorplan, describes. The core is inset by 1.08 um on every side. Four engines stand in R0
-north of the spine and four in MX south of it, and the spine runs from y = 149.04 to 192.24 um.
+north of the spine and four in MX south of it, and the spine runs from y = 151.74 to 196.56 um.
 
 .. list-table::
    :header-rows: 1
@@ -127,23 +127,23 @@ section Power), so none of it is left to the chip. The chip's package and grid m
    :widths: 16 20 20 20 24
 
    * - Rail
-     - Top, limit 2.5% (c11)
-     - Engine, limit 0.5% (e11)
+     - Top, limit 2.5% (c13)
+     - Engine, limit 0.5% (e13)
      - Sum of both
      - Against 3%
    * - VDD
-     - 2.55% (17.8 mV)
-     - 0.33%
-     - 2.88%
+     - 1.87% (13.1 mV)
+     - 0.29%
+     - 2.16%
      - within
    * - VSS
-     - 3.19% (22.3 mV)
-     - 0.28%
-     - 3.47%
-     - over
+     - 2.48% (17.4 mV)
+     - 0.31%
+     - 2.79%
+     - within
 
-The sum adds the worst spot of each level, which need not lie at the same place. The top's worst spots are inside
-engines N3 (VDD) and S2 (VSS), and their cause in the top's feed to the engines' M6 pins has not been found. The
+The sum adds the worst spot of each level, which need not lie at the same place. The top's grid carries an M8 mesh
+over the engine rows (runs c12i-a and c13); c11, without it, read 2.55% and 3.19%. The
 cluster's power is 402.8 mW (run c11), 390.8 mW of it in the eight engines, whose own analysis gives 48.8 mW each
 (run e11). These figures rest on the SRAM model (below).
 
@@ -164,16 +164,16 @@ Clocks
      - 10 ns (100 MHz)
      - 10 ns (100 MHz)
    * - insertion at SS, earliest to latest flip-flop
-     - 498.5 to 694.3 ps
-     - 142.1 to 210.2 ps
+     - 510.5 to 600.1 ps
+     - 157.9 to 211.8 ps
    * - insertion at FF, earliest to latest flip-flop
-     - 373.0 to 521.2 ps
-     - 84.5 to 145.1 ps
+     - 344.9 to 423.8 ps
+     - 90.3 to 139.3 ps
    * - skew at SS and FF
-     - 195.8 ps and 148.2 ps
-     - 68.0 ps and 60.6 ps
+     - 89.6 ps and 78.9 ps
+     - 53.9 ps and 49.1 ps
 
-The insertion and skew figures are from flat timing of c11 with the e11 engines on extracted parasitics
+The insertion and skew figures are from flat timing of c13 with the e13 engines on extracted parasitics
 (``scripts/flat_timing.sh``). ``clk`` and ``csr_clk`` are asynchronous to each other.
 
 ``clk`` enters at the middle of the south edge. A trunk rises up the middle channel to the centre of the spine and
@@ -181,10 +181,10 @@ forks there into a tree for the engines and a tree for the top's own registers. 
 layout, so they present the same insertion, and the chip has to balance only its own wiring to each ``clk`` pin.
 
 The specification limits the insertion from the ``clk`` pin to any flip-flop to 600 ps, and the other clusters are
-built to that figure. This cluster does not meet it. The latest flip-flop is reached at 694.3 ps at SS, inside
-engine N1, and the trunk alone takes 274.2 to 276.7 ps to the engine taps against its budget of 250 ps. The skew
-limit of 100 ps is not met either. The SRAM clock pins inside each engine are clocked 30 to 50 ps ahead of the
-mean flip-flop on purpose and are left out of the figures above. With them the skew at FF is 149.6 ps.
+built to that figure. This cluster misses it by 0.1 ps: the latest flip-flop is reached at 600.1 ps at SS, inside
+engine N0, and the trunk takes 249.8 to 250.9 ps to the engine taps on global routes against its budget of 230 ps.
+The skew meets its limit of 100 ps. The SRAM clock pins inside each engine are clocked 33 to 39 ps ahead of the mean
+flip-flop on purpose and are left out of the figures above; with them the skew at SS is 93.5 ps.
 
 Port budgets
 ============
@@ -357,8 +357,10 @@ A real macro with views for each corner would need the engine rebuilt and both l
 Not signed off
 ==============
 
-Both levels read SIGNOFF OPEN. The engine passes 25 checks and has slack, clocks and electrical open. The cluster
-passes 25 checks and has IR, slack, electrical and levels open, the last because the engine's run is open.
+Both levels read SIGNOFF FAIL in release 1.0. The engine passes 24 checks (routing, DRC, LVS, setup, hold and IR
+among them) and fails clocks (clock-pin slew), with electrical open. The cluster passes 23 (routing, DRC, LVS, setup,
+slew and IR among them), fails clocks and levels (the engine's run), and has slack open; its IR and electrical
+failures were pending rows that nothing failed under any more.
 
 .. list-table::
    :header-rows: 1
@@ -369,61 +371,45 @@ passes 25 checks and has IR, slack, electrical and levels open, the last because
      - Limit
      - Run
    * - engine slew
-     - 60 pins over at SS (worst 574 ps), 19 at TT, 18 at FF
+     - 20 pins over at SS (worst 423.2 ps), 8 at TT and FF
      - 320 ps
-     - e11
-   * - engine setup, SS
-     - -11.8 ps on 2 endpoints (SRAM write data)
-     - met
-     - e11
-   * - engine hold, FF
-     - -5.0 ps on 29 endpoints (SRAM write address)
-     - met
-     - e11
+     - e13
    * - engine clock-pin slew, TT
-     - 304.2 ps on 7 of 9,362 pins
+     - 93.2 ps on 666 of 9,362 pins
      - 60 ps
-     - e11
+     - e13
    * - engine utilization
-     - 54.87%
-     - 54%
-     - e11
+     - 55.23%
+     - 53.5 to 54.5%
+     - e13
    * - engine insertion at SS, flow estimate
-     - 312.2 ps mean, leaves 285.9 to 361.8 ps
-     - 300 ps mean, 330 ps latest
-     - e11
-   * - trunk insertion at SS, flow estimate
-     - 274.2 to 276.7 ps
-     - 250 ps
-     - c11
-   * - cluster slew
-     - 4 pins over at SS (worst 341.2 ps)
-     - 320 ps
-     - c11
+     - flip-flops 252.7 to 305.8 ps, extracted mean 267.6 ps
+     - 250 ps mean, 280 ps latest
+     - e13
+   * - trunk insertion at SS, global routes
+     - 249.8 to 250.9 ps
+     - 230 ps
+     - c13
    * - cluster hold, FF
-     - -5.0 ps on 4 endpoints
+     - -0.7 ps on 1 endpoint (a scan input)
      - met
-     - c11
-   * - cluster IR drop
-     - VDD 2.55%, VSS 3.19%
-     - 2.5%
-     - c11
+     - c13
+   * - cluster clock-pin slew, TT
+     - 90.4 ps on 131 of 4,328 pins
+     - 60 ps
+     - c13
    * - flat setup, SS, ``func``
-     - -9.7 ps inside engine N2
+     - -79.4 ps (``scan_in[1]`` into engine N0's scan input)
      - met
-     - c11, e11
+     - c13, e13
    * - flat hold, FF, ``func`` and ``shift``
-     - -8.0 ps (engine N3 ``scan_out`` to a top SI pin)
+     - -9.8 ps and -1.4 ps (``out_ready`` to ``east.tile_done``)
      - met
-     - c11, e11
+     - c13, e13
    * - flat insertion, SS
-     - 694.3 ps
+     - 600.1 ps
      - 600 ps
-     - c11, e11
-   * - flat skew on ``clk``, SS
-     - 195.8 ps
-     - 100 ps
-     - c11, e11
+     - c13, e13
 
 Two deviations also show at the ports. A tile longer than one record continues in further records, which can
 interleave with other tiles' records, so the requirement's contiguous tile record is not met as written (*Dieppe-ICE
