@@ -43,4 +43,40 @@ if {$corner eq "slow"} {
   close $clock_file
 }
 write_timing_model -scene $corner $::env(ABSTRACT_DIR)/engine_$corner.lib
+
+# INPUT SLEW
+# The view's setup and hold arcs are scalars, taken with ideal transitions at the ports, so the top
+# sees none of the delay that a slow transition adds inside the engine. In the release run the top
+# reached engine n0's scan_in[1] over 240 um of wire without a repeater, 863 ps of transition at the
+# first cell inside: the cluster alone passed with +133 ps, and flat timing failed by 79.4 ps (c13 with
+# e13). Every data input of the view is given a transition limit, which the top's repair and its
+# sign-off then hold, so that the scalar arcs stay within a few ps of the engine's own timing.
+set engine_input_max_transition 100       ;# ps, the view's time unit
+set lib_file $::env(ABSTRACT_DIR)/engine_$corner.lib
+set stream [open $lib_file]
+set lines [split [read $stream] \n]
+close $stream
+set limited 0
+set pin ""
+set output {}
+foreach line $lines {
+  lappend output $line
+  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+    continue
+  }
+  if {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    if {$pin ne "clk"} {
+      lappend output "${indent}max_transition : $engine_input_max_transition;"
+      incr limited
+    }
+  }
+  set pin ""
+}
+if {$limited == 0} {
+  error "no input pin found in $lib_file"
+}
+set stream [open $lib_file w]
+puts -nonewline $stream [join $output \n]
+close $stream
+puts "view $corner: transition limit of $engine_input_max_transition ps on $limited input pins"
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/engine.lef

@@ -60,6 +60,31 @@ if {$repaired} {
     }
   }
 
+  # DRIVE STRENGTH
+  # repair_design times the buffers that it inserts on wire load models (EST-0027), since the routed
+  # nets have only their extracted parasitics: on the routed engine of the release run it found 24 slew
+  # violations at SS, inserted 8 buffers, and 20 pins stayed over the limit after routing and
+  # extraction, up to 423 ps on a BUFx3 net of 104 um (e13). The driver of each violating net is sized
+  # up first, on the same extracted parasitics, and repair_design then takes what is left.
+  set upsized [dict create]
+  foreach corner {slow fast} {
+    foreach pin_name [eco_slew_violators $corner] {
+      set iterm [eco_iterm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        if {[dict exists $upsized [$inst getName]] || ![eco_swappable $inst]} continue
+        set stronger [eco_stronger [$inst getMaster]]
+        if {$stronger eq ""} continue
+        puts "ECO drive: [$inst getName] [[$inst getMaster] getName] -> [$stronger getName]"
+        $inst swapMaster $stronger
+        dict set upsized [$inst getName] 1
+      }
+    }
+  }
+  puts "ECO drivers sized up for slew: [dict size $upsized]"
+
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
   repair_timing -setup -setup_margin $setup_margin -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose

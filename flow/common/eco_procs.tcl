@@ -166,3 +166,35 @@ proc eco_vt_paths {path_delay corner margin other_margin step} {
   }
   return $swaps
 }
+
+# The next stronger cell of the same function and Vt, at least twice the drive: BUFx2 to BUFx4f,
+# BUFx3 to BUFx6f, AO221x1 to AO221x2. Empty where the family has none, or only cells the flow
+# leaves out.
+proc eco_stronger {master} {
+  set pattern {^(.+)x([0-9]+)f?_ASAP7_75t_(R|L|SL)$}
+  if {![regexp $pattern [$master getName] -> family drive vt]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp $pattern $name -> other other_drive other_vt]} continue
+      if {$other ne $family || $other_vt ne $vt || $other_drive < 2 * $drive} continue
+      if {[get_lib_cells -quiet $name] eq ""} continue
+      set excluded 0
+      foreach glob [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : ""}] {
+        if {[string match $glob $name]} {
+          set excluded 1
+        }
+      }
+      if {$excluded} continue
+      if {$best eq "" || $other_drive < $best_drive} {
+        set best $candidate
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}

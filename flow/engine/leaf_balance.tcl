@@ -13,7 +13,26 @@ set leaf_spread 40.0                      ;# ps from the 99th percentile leaf me
 set leaf_percentile 0.99
 set leaf_tolerance 6.0                    ;# ps, about half a stage
 set leaf_rounds 6
-set leaf_stage_cell BUFx2_ASAP7_75t_L
+set leaf_stage_cell BUFx2_ASAP7_75t_L       ;# ahead of a leaf driver's clock input: one load
+# A stage ahead of a leaf's registers drives their clock pins, so it is sized by their number. The
+# BUFx2 stages of the release run drove up to 15 clock pins at 93.2 ps at TT against the 60 ps limit
+# (e13: 666 of 9,362 clock pins over it; c13: 131 of 4,328). On placement parasitics at TT, with the
+# e13 tree, the worst stage output slew by register count was:
+#   registers      BUFx2 L   BUFx4f L   BUFx6f L
+#   1 to 3            41.7       23.2       16.9
+#   4 to 6            49.0       26.6       19.4
+#   7 to 10           75.2       40.2       28.7
+#   11 to 15          83.5       44.6       31.7
+set ::leaf_register_stages {3 BUFx2_ASAP7_75t_L 8 BUFx4f_ASAP7_75t_L 1000000 BUFx6f_ASAP7_75t_L}
+
+proc leaf_register_stage_cell {count} {
+  foreach {most cell} $::leaf_register_stages {
+    if {$count <= $most} {
+      return $cell
+    }
+  }
+  error "no leaf stage cell for $count registers"
+}
 
 set block [ord::get_db_block]
 
@@ -84,7 +103,7 @@ for {set round 0} {$round <= $leaf_rounds} {incr round} {
       # A driver that also feeds other clock cells: the stage goes ahead of its registers alone, since
       # one ahead of the driver delays the whole subtree, its latest registers too (run c13t: the
       # cluster's leaves all rose by a stage a round, from 345.2 to 477.1 ps up to 454.0 to 585.5 ps).
-      insert_stage clock_leaf_delay_$stages $leaf_stage_cell $output $registers $x $y
+      insert_stage clock_leaf_delay_$stages [leaf_register_stage_cell [llength $registers]] $output $registers $x $y
     } else {
       set input [leaf_clock_input $driver]
       if {$input eq "NULL"} {
