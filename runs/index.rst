@@ -471,6 +471,15 @@ tree on, the figures are those named in the row. DRC is the detailed router's co
      - 0
      - 0 (sign-off routing and LVS pass)
      - flat insertion 600.1 ps and skew 89.6 ps at SS; IR VDD 1.87%, VSS 2.48%
+   * - h04
+     - ``make handoff`` on the release build (e13, c13; records/release-1.0.rst)
+     - hand-off, 24 views, manifest on f8c6bcd
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - databases of e13 and c13, kept by their stamps
 
 Records:
 
@@ -495,4 +504,4 @@ Records:
 - `records/eco-first.rst`: the post-route ECO stage on the routed e11 engine (e12a to e12c)
 - `records/closure-fourth.rst`: the top's clock balance, its east-end overflow and the ECO's routing (c13t to c13f,
   e13a, e13t)
-- `records/release-1.0.rst`: release 1.0, ``make signoff`` from a clean checkout (e13, c13)
+- `records/release-1.0.rst`: release 1.0, ``make signoff`` from a clean checkout (e13, c13), and its hand-off views (h04)

@@ -132,3 +132,13 @@ Neither level is signed off. Engine: SIGNOFF FAIL on clock-pin slew, with slew o
 hold and IR pass. Cluster: SIGNOFF FAIL on clock-pin slew and on the engine's verdict, with one hold endpoint open
 (-0.7 ps); its routing, DRC, LVS, setup, slew and IR pass. The misses, their figures and causes stand in
 signoff/pending.
+
+Hand-off views of the release build (h04)
+=========================================
+
+``make handoff NUM_CORES=8 ENGINE_RUN=e13 CLUSTER_RUN=c13 HANDOFF_RUN=h04`` ran afterwards in the release clone
+on its build folder. Every stage from synthesis to the GDS and the engine's views was kept by its stamp, so the
+views come from the release databases. It wrote the 24 views of both levels and build/handoff/MANIFEST.json,
+which names commit f8c6bcd with the tree dirty: the one changed file is runs/signoff.csv, which the release run's
+``signoff run --record`` had appended to. The manifest marks the Liberty, GDS and power figures that rest on the
+SRAM model as estimates. The views are not committed.

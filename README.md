@@ -77,7 +77,6 @@ Open (signoff/pending has each row with its figure):
 - Cluster: hold -0.7 ps at FF on one scan input after the ECO stage; the trunk at 249.8 to 250.9 ps against 230.
 - Flat timing: setup -79.4 ps at SS in func on a scan_in port into an engine, hold -9.8 ps at FF on out_ready,
   and insertion 600.1 ps at SS, 0.1 ps over its limit; skew meets its limit in both corners.
-- `make handoff` was not run again on the release build; its record is that of e11 and c11 (runs h01 to h03).
 - The design holds 427,951 cells flat (e13, c13; 402,774 in e11 and c11) against the 206,000 of the requirements; the specification
   gives the cells by unit (runs e11h, c11h). ENGINES stays 8 for the rate.
 - A tile longer than one record continues in further records, so the requirement's contiguous length-headed tile
@@ -108,7 +107,7 @@ steps run in three lanes side by side: the flow at eight threads, the cluster's 
 `make handoff` writes the views of both levels for the chip into build/handoff/ from the final databases: GDS, LEF,
 Liberty at slow, fast and typical, netlists with and without physical cells, SPEF for SS, FF and TT, the SDC of both
 modes, and build/handoff/MANIFEST.json with each file's sha256, the run that wrote it, the commit, the budgets and
-the figures that rest on the SRAM model (runs/records/handoff-first.rst). `make clock-report` gives insertion, skew
+the figures that rest on the SRAM model (runs/records/handoff-first.rst; on the release build, h04 in runs/records/release-1.0.rst). `make clock-report` gives insertion, skew
 and shares by partition, top group, clock gate and SRAM channel from the flat routed design (runs/clock_hold_report.txt).
 
 `make signoff` rebuilds both levels to GDS, writes the engine's views, runs `signoff` on each level and the project's
