@@ -12,6 +12,7 @@ set eco_start [clock seconds]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set slew_margin $::env(ECO_SLEW_MARGIN)
+set eco_split_cell BUFx4f_ASAP7_75t_SL
 
 proc eco_elapsed {label} {
   puts [format "ECO %s at %.1f minutes" $label [expr {([clock seconds] - $::eco_start) / 60.0}]]
@@ -86,6 +87,37 @@ if {$repaired} {
   puts "ECO drivers sized up for slew: [dict size $upsized]"
 
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+
+  # WIRE SPLITS
+  # Where the wire itself sets the transition, a stronger driver does not help and repair_design,
+  # which plans its buffers on the wire's estimated resistance, finds nothing to do: in a trial of this
+  # stage on the routed engine of the release run, three nets from BUFx6f drivers still reached 401.9 ps
+  # at SS, 104 um routed with 8.3 kohm and 37 fF (e13). Each net that still fails on its extracted
+  # parasitics gets a buffer halfway between its driver and the centre of its loads, which divides
+  # the wire's delay by about four.
+  set split_nets [dict create]
+  foreach corner {slow fast} {
+    foreach pin_name [eco_slew_violators $corner] {
+      set iterm [eco_iterm $pin_name]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
+      if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+      dict set split_nets [$net getName] 1
+    }
+  }
+  set splits 0
+  foreach name [dict keys $split_nets] {
+    set point [eco_split_point [$block findNet $name]]
+    if {$point eq ""} continue
+    if {[catch {insert_buffer -buffer_cell $eco_split_cell -net [get_nets $name] -location $point \
+                  -buffer_name eco_split_$splits -net_name eco_split_net_$splits} message]} {
+      # The net stays as it was, and the check after routing counts its violation.
+      puts "ECO split of $name failed: $message"
+      continue
+    }
+    puts "ECO split: $name at $point"
+    incr splits
+  }
+  puts "ECO wire splits: $splits"
   repair_timing -setup -setup_margin $setup_margin -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
 

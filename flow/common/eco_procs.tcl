@@ -198,3 +198,37 @@ proc eco_stronger {master} {
   }
   return $best
 }
+
+# Halfway between a net's driver and the centre of its loads, in um; empty for a net without one
+# driver and at least one load.
+proc eco_split_point {net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    if {[$iterm isOutputSignal]} {
+      if {$driver ne ""} {
+        return ""
+      }
+      set driver $centre
+    } else {
+      lappend loads $centre
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    set x [expr {$x + [lindex $load 0]}]
+    set y [expr {$y + [lindex $load 1]}]
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  return [list [format %.3f [expr {([lindex $driver 0] + $x) / 2.0 / $dbu}]] \
+    [format %.3f [expr {([lindex $driver 1] + $y) / 2.0 / $dbu}]]]
+}
