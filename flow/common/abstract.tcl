@@ -50,8 +50,12 @@ write_timing_model -scene $corner $::env(ABSTRACT_DIR)/engine_$corner.lib
 # reached engine n0's scan_in[1] over 240 um of wire without a repeater, 863 ps of transition at the
 # first cell inside: the cluster alone passed with +133 ps, and flat timing failed by 79.4 ps (c13 with
 # e13). Every data input of the view is given a transition limit, which the top's repair and its
-# sign-off then hold, so that the scalar arcs stay within a few ps of the engine's own timing.
-set engine_input_max_transition 100       ;# ps, the view's time unit
+# sign-off then hold. At the limit, 200 ps, the first cell inside stays within the kit's 320 ps after
+# the engine's own wire, and its delay grows by some 30 ps over the view's arcs, which flat timing
+# measures. In c13 the engine inputs lay at SS as follows: 2,117 under 100 ps, 516 from 100 to 150, 221
+# from 150 to 200, 35 from 200 to 250 and 7 above, all of them scan inputs (up to 873.5 ps). A limit of
+# 100 ps made the top's repair at global route insert 3,783 buffers on 1,867 nets (trial c14g).
+set engine_input_max_transition 200       ;# ps, the view's time unit
 set lib_file $::env(ABSTRACT_DIR)/engine_$corner.lib
 set stream [open $lib_file]
 set lines [split [read $stream] \n]
