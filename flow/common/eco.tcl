@@ -13,6 +13,7 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set slew_margin $::env(ECO_SLEW_MARGIN)
 set eco_split_cell BUFx4f_ASAP7_75t_SL
+set eco_split_slew 240                   ;# ps, three quarters of the kit's 320 ps limit
 
 proc eco_elapsed {label} {
   puts [format "ECO %s at %.1f minutes" $label [expr {([clock seconds] - $::eco_start) / 60.0}]]
@@ -80,7 +81,7 @@ if {$repaired} {
         if {$stronger eq ""} continue
         puts "ECO drive: [$inst getName] [[$inst getMaster] getName] -> [$stronger getName]"
         $inst swapMaster $stronger
-        dict set upsized [$inst getName] 1
+        dict set upsized [$inst getName] [[$driver getNet] getName]
       }
     }
   }
@@ -102,6 +103,17 @@ if {$repaired} {
       if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
       if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
       dict set split_nets [$net getName] 1
+    }
+  }
+  # A sized net that now passes on the old extraction still gets a split when it keeps less than a
+  # quarter of the limit: routing moves its wire again, and the whole design is routed again where the
+  # changed nets alone stop. In e14 an INVx3 net sized to INVx6 passed before routing and read 353.3 ps
+  # at SS after the whole design had been routed again (its changed nets stopped on DRT-1231).
+  dict for {inst_name net_name} $upsized {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[eco_net_slew $net] > $eco_split_slew} {
+      dict set split_nets $net_name 1
     }
   }
   set splits 0

@@ -232,3 +232,19 @@ proc eco_split_point {net} {
   return [list [format %.3f [expr {([lindex $driver 0] + $x) / 2.0 / $dbu}]] \
     [format %.3f [expr {([lindex $driver 1] + $y) / 2.0 / $dbu}]]]
 }
+
+# The worst transition at a net's loads, in ps, on the parasitics that the session holds.
+proc eco_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] != 1} {
+      error "ECO: load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of [$net getName] not found"
+    }
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  return $worst
+}
