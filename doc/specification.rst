@@ -706,6 +706,19 @@ mean, so we keep each port group's registers within 30 ps of it. The engine's cl
 written in one budget file from which both levels' constraints are made, and flat timing on extracted parasitics
 checks them.
 
+The cluster alone takes the mean over its own registers, and flat timing over the registers of both levels. At FF
+the two differ: flat timing of c13 with e13 took an engine register 71 ps ahead of the capture register of
+``out_ready`` as its reference and missed hold by 9.8 ps where the cluster alone passed. The cluster's flow
+constraints therefore give the ``clk`` input ports a minimum input delay 40 ps below the budget, so that hold repair
+covers the difference; the sign-off constraints keep the budget itself.
+
+The engine's timing views give setup and hold at its inputs as scalars, taken with ideal transitions, so a slow
+transition at an engine pin is not seen at the top. In c13 the top reached one scan input over 240 um of wire
+without a repeater (873.5 ps of transition), passed in its own timing and failed flat by 79.4 ps. Every data input
+of the views carries a transition limit of 200 ps, which the top's repair and sign-off hold. It keeps the first
+cell inside within the kit's 320 ps; what the transition adds inside the engine beyond the views' arcs, some
+30 ps at the limit, is left to flat timing.
+
 Resets
 ======
 
