@@ -1304,14 +1304,17 @@ tile record is not met as written, and this stays an open deviation.
 Open items
 ==========
 
-The following differ from the plan or from a limit and are not yet resolved:
+The following differ from the plan or from a limit and are not yet resolved. signoff/pending holds each with its
+latest figure and run.
 
-* The engine has 40,306 cells after synthesis and 46,707 routed against the 24,000 estimate, and the top 23,641 and
-  29,118 against 14,000, so the cluster holds 402,774 cells against the 206,000 of the requirements (runs e11 and
-  c11, Engine count and size).
-* The engine's tree takes about 300 ps on average at SS, over the plan's 250 ps, so the budget gives the trunk
-  250 ps (Clocking). The trunk measures 274 to 276 ps to the engine taps in the flow, over that budget.
-* The top's hold buffers after its tree are 12.6% of its cell area, over the 10% limit.
-* The flow constraints give ``scan_en`` the scan ports' 625 ps input delay against the functional clock, which makes
-  its paths to the engines' scan enables fail setup in the flow only; it should be 0.
+* Size: the cluster holds about 428,000 cells flat against the 206,000 of the requirements (section Engine count
+  and size gives the cells by unit and their reasons).
+* The engine's tree takes about 260 ps on average at SS, over the plan's 250 ps, and its latest flip-flop about
+  306 ps against 280; the trunk takes about 250 ps to the engine taps against its budget of 230 ps (Clocking).
+* Partition utilization lies about one point over the 53.5 to 54.5% band. The outline cannot take the rows that
+  would bring it back: at e13's cell area the band needs at least 8 more rows, and the cluster's locked outline of
+  at most 242,000 um2 admits 7 (350.19 um tall, 240,370 um2), which would hold that area at 54.51%.
+* Slew after the ECO stage, whose routing of the changed nets stops on DRT-1231 and routes the whole design again:
+  the engine keeps 5 pins over the 320 ps limit at SS (run e14; 1 pin after the ECO of a later commit, e14b), the
+  cluster 1 pin (run c14).
 * The record request path takes 10 edges to ``out_valid`` at the east port (Latency).

@@ -480,6 +480,78 @@ tree on, the figures are those named in the row. DRC is the detailed router's co
      - not run
      - not run
      - databases of e13 and c13, kept by their stamps
+   * - e14s1
+     - ECO stage on the routed e13, drivers of slew-violating nets sized up (records/closure-fifth.rst)
+     - ECO routed
+     - +19.1 (extracted)
+     - not read
+     - +2.6 (FF)
+     - 0
+     - 0
+     - slew pins 12 at SS, 8 at FF (from 51 and 12)
+   * - e14s2
+     - e14s1 with the wire splits
+     - ECO routed
+     - +19.4 (extracted)
+     - not read
+     - +2.6 (FF)
+     - 0
+     - 0
+     - no slew pin over at SS or FF
+   * - c14t
+     - the cluster's tree stage on the placed c13, leaf stages sized by their registers
+     - tree
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - no clock pin over 60 ps at TT of 4,328 (placement parasitics; c13 131 at sign-off)
+   * - c14g
+     - c14t's tree, global route on views with a 100 ps input transition limit
+     - stopped by hand in repair
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 3,783 buffers on 1,867 nets for slew; limit set to 200 ps
+   * - e14
+     - ``make signoff`` on cca5753 in a clone, stages up to placement kept from e13 by their stamps
+     - GDS, sign-off
+     - +41.8 (ECO check)
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0 (sign-off routing, DRC and LVS pass)
+     - SIGNOFF FAIL: clocks only on its stale pending row; slew 5 pins at SS (353.3 ps); flip-flops 249.8 to 305.8 ps in the flow
+   * - e14s3
+     - the ECO of f76df98 on e14 at four threads
+     - stopped by hand in the full reroute
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - superseded by e14b at eight threads
+   * - e14b
+     - the ECO stage of f76df98 on e14's routed database (``make engine-final engine-abstract``)
+     - GDS, sign-off
+     - +45.7 (sign-off)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 (sign-off routing, DRC and LVS pass)
+     - SIGNOFF OPEN: 27 pass, slew 1 pin at SS (327.4 ps); extracted mean 261.6 ps
+   * - c14
+     - ``make signoff`` of cca5753 on the views of e14; sign-off and own checks with e14b (records/closure-fifth.rst)
+     - GDS, sign-off
+     - +81.2 (ECO check)
+     - 0
+     - +3.0 (FF)
+     - 0
+     - see the record
+     - trunk 249.7 to 250.8 ps, registers' taps 504.5 to 515.7 ps against 512.1 ps (global routes)
 
 Records:
 
@@ -505,3 +577,5 @@ Records:
 - `records/closure-fourth.rst`: the top's clock balance, its east-end overflow and the ECO's routing (c13t to c13f,
   e13a, e13t)
 - `records/release-1.0.rst`: release 1.0, ``make signoff`` from a clean checkout (e13, c13), and its hand-off views (h04)
+- `records/closure-fifth.rst`: clock-pin slew, the engine's input transitions, flat hold and ECO slew (e14s1 to e14s3,
+  c14t, c14g, e14, e14b, c14)
