@@ -100,3 +100,85 @@ c14g     c14t's tree, global route with views that    repair_design found 1,869 
 On the engine's tree of e14 (4_cts.odb, placement parasitics, TT), none of the 9,362 flip-flop clock pins is
 over 60 ps; e13's tree read 215 over. The 201 pins over 60 ps on that tree are
 clock-gate CLK pins, which sign-off does not count as flip-flop clock pins (the same 201 on e13's tree).
+
+Runs e14, e14b and c14
+======================
+
+How they ran
+------------
+
+``make signoff`` ran on commit cca5753 in a clone at /var/cache (``SIGNOFF_CORES=14``, ``FLOW_CORES=8``,
+``ENGINE_SIGNOFF_CORES=6``), with its build folder seeded from the release run's: the stages whose inputs had not
+changed were kept by their content hashes, the engine up to placement. The engine ran from the tree stage on (e14),
+and the cluster from synthesis, since the engine's views changed. All flow stages ran at eight threads.
+
+* The engine's ECO stage (rules of cca5753) sized up 25 drivers and split 8 nets. Its changed nets stopped the
+  router on DRT-1231 (a pin of a flip-flop beside no new cell without access point), so the whole design was routed
+  again on its guides (31 minutes), and the ECO check read slew 5 pins at SS and 5 at FF, from 98 and 30 at the ECO's
+  input: an INVx3 net sized to INVx6 had passed on the extraction before routing and read 353.3 ps after it.
+* From that finding, f76df98 also splits a sized net that keeps less than a quarter of the limit. ``make
+  engine-final engine-abstract`` on f76df98, in a second clone seeded with e14's engine, ran that ECO on e14's routed
+  database (e14b): 25 drivers sized, 25 nets split, the whole design routed again after DRT-1231, slew 1 pin at SS
+  (place8537/A 327.4 ps) and none at FF, setup +45.7 ps at SS, hold +3.8 ps at FF.
+* The cluster's ECO (rules of cca5753) also stopped on DRT-1231 and routed the whole design again (32.8 minutes):
+  hold from -29.4 ps to +3.0 ps at FF, setup +81.2 ps, slew 1 pin at SS (place15882/A 330.0 ps).
+* The chain was stopped after the cluster's GDS, before its sign-off run, so that the pending rows could follow the
+  ECO checks. A first sign-off run of the cluster on e14b's views failed macros (the views' LEF differs from e14's in
+  its Vt-layer obstructions) and LVS (the cluster's GDS holds e14's engine) and was stopped: the cluster was built on
+  e14's views and merged with e14's layout, so it is signed off with e14. e14b would need the cluster built again
+  on its views.
+* The engine's sign-off ran again on e14 with the current pending rows (the first run failed clocks only on the
+  row of the clock-pin slew that no longer failed), and the cluster's sign-off and the project's checks ran on c14
+  with e14, from a clone of d01c6ba whose build folder links both levels' results. The locked limits were compared
+  (lock passes at both levels).
+
+Sign-off
+--------
+
+=========  ==============================================================================================
+Level      verdict
+=========  ==============================================================================================
+e14        SIGNOFF OPEN, 27 checks pass (lock, clocks, slack, routing, DRC, LVS, IR, mutants among them);
+           electrical open on its pending row: slew 5 pins at SS, TT and FF (worst 353.3 ps at SS). Setup
+           +41.8 ps at SS, hold +1.1 ps at FF, IR VDD 0.39% and VSS 0.30%, 50.6 mW at TT (SRAM estimate).
+           Its first run, before the pending rows followed the run, failed clocks on the removed clock-pin
+           slew row alone.
+e14b       SIGNOFF OPEN, 27 checks pass; electrical open: slew 1 pin at SS (place8537/A 327.4 ps). Setup
+           +45.7 ps, hold +3.8 ps.
+c14        SIGNOFF OPEN with e14, 26 checks pass (lock, slack, DRC 2,400 s, LVS traced, routing, macros, IR,
+           mutants among them); open on their pending rows: clocks (clock-pin slew 62.5 ps at TT on 5 of 4,328
+           pins), electrical (slew 1 pin at SS, 330.0 ps) and levels (the engine's OPEN). Setup +12.4 ps,
+           hold +3.0 ps, IR VDD 1.87% and VSS 2.48%, 417.6 mW (SRAM estimate).
+=========  ==============================================================================================
+
+Project checks on c14 with e14
+------------------------------
+
+* Scan shift through every chain: pass (engine 4 chains of 2,340 and 2,341 flip-flops, cluster 17 chains).
+* Flat timing (``scripts/flat_timing.sh``), FLAT TIMING FAIL:
+
+  ======  =====  =========  =======  =========  =====
+  corner  mode   setup ps   hold ps  insertion  skew
+  ======  =====  =========  =======  =========  =====
+  SS      func   -0.1       +31.4    606.2      148.9
+  SS      shift  +729.1     +31.4    n/a        n/a
+  FF      func   +210.3     +1.1     416.0      82.7
+  FF      shift  +998.7     +1.1     n/a        n/a
+  ======  =====  =========  =======  =========  =====
+
+  The setup miss is scan_in[9] into engine n2's first scan flip-flop. The skew comes from one flip-flop of the
+  core reset synchronizer at 457.3 ps, 88.3 ps ahead of its partner (``make clock-report``); the rest of the
+  top lies from 528.4 to 576.6 ps and the engines' flip-flops from about 511 to 606.2 ps. The engine taps, level on
+  global routes (249.7 to 250.8 ps), spread by about 17 ps after routing: engine n0's SRAM pins at 525.6 ps
+  against n3's at 508.3 ps. The out_ready hold miss of c13 is gone (+31.4 ps at SS, +1.1 ps at FF over all).
+* Shares (``scripts/shares.tcl``): hold buffers 5.44% of the engine's standard-cell area, 6.94% of the top's,
+  5.54% flat; SLVT 12.95%, 5.85% and 12.44% of cells; channels 11.664 um; 429,538 cells flat (engine 49,825, top
+  30,938); engine utilization 55.37%, over the band (SHARES FAIL).
+
+Verdict
+-------
+
+Neither level is signed off, and neither fails: the engine and the cluster are SIGNOFF OPEN, each on slew pins that
+the ECO's full reroute leaves, the cluster also on five clock pins 2.5 ps over their limit and on the engine's
+verdict. Release 1.0 failed both levels. Flat timing still fails at SS on skew (one reset-synchronizer flip-flop),
+insertion (6.2 ps over) and setup (-0.1 ps on a scan input), and the engine's utilization stays over its band.

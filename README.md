@@ -11,10 +11,10 @@ four in MX south of it.
 ![Routed cluster](runs/cluster_route.png)
 
 The design is **not signed off**. Release 1.0 is commit f8c6bcd: `make signoff` ran on a clean clone with an
-empty build folder ([runs/records/release-1.0.rst](runs/records/release-1.0.rst), runs e13 and c13). The run
-started on 41e8b81, took the cluster's global-route commit 3004fec before any cluster stage ran, and was restarted
-once on f8c6bcd after the engine's ECO check was found to drop the router's patches; the stages whose inputs had not changed were
-kept by their content hashes, as the record says.
+empty build folder ([runs/records/release-1.0.rst](runs/records/release-1.0.rst), runs e13 and c13). The closure
+runs after it ([runs/records/closure-fifth.rst](runs/records/closure-fifth.rst)) are engine e14 and cluster c14
+(`make signoff` of cca5753 on a build seeded from the release run's unchanged stages), with the sign-off runs and the
+project's checks repeated on d01c6ba; e14b is the engine's ECO of f76df98 on e14, signed off on its own.
 
 RTL freeze: the RTL is frozen at commit 93622cb. Its one change after the first freeze (77880c0, the merger's output
 lanes) arms the engine's simulation checks on reset, because the cluster's gate simulation failed on them (run
@@ -22,41 +22,41 @@ c10); synthesis does not see it. Later RTL changes need a reason from a report, 
 
 ## Targets and measured results
 
-Figures from release 1.0 (runs e13 and c13, commit f8c6bcd) unless a row names another run.
+Figures from the closure runs e14 and c14 unless a row names another run; release 1.0 (e13, c13) in brackets.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile period of one engine (bench) | at most 2,300 cycles | 2,164 | e13, `signoff run` (bench) |
+| tile period of one engine (bench) | at most 2,300 cycles | 2,164 | e14, `signoff run` (bench) |
 | sustained input rate (bench) | at least 7 samples a cycle | 7.568 | `cluster_tb +test=workload` |
 | tile period (cycle model) | at most 2,300 cycles | 2,151 (2,183 to last code word) | `model/cycle_model.py` |
 | loop from neighbor read to write-back | at most 12 cycles | 12 | `tests/latency/run.sh` |
 | west port to buffer write, every engine | at most 7, equal | 6 | `tests/latency/run.sh` |
 | engine to east port, every engine | at most 7, equal | 3 to the output lane, 6 to out_valid | `tests/latency/run.sh` |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff run --only coverage` |
-| engine sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, routing, equivalence, gate simulation, IR, mutants among them); fails: clocks (clock-pin slew) and slack (a pending row that nothing fails under any more, now removed); open: electrical (slew) | e13 |
-| engine setup at SS / hold at FF | met | +19.9 ps / +0.9 ps (e12: -182.1 ps / +1.9 ps; e11: -11.8 ps / -5.0 ps) | e13 |
-| engine slew | 320 ps | 20 pins over at SS, 8 at TT and FF (worst 423.2 ps); 51 and 12 before the ECO stage | e13 |
-| engine clock-pin slew at TT | at most 60 ps | 93.2 ps on 666 of 9,362 pins, behind the leaf balance's stages (e12: met) | e13 |
-| engine IR drop | 0.5% a rail | VDD 0.293%, VSS 0.306% | e13 |
-| engine power (workload, TT) | | 50.6 mW (an estimate: the SRAM model) | e13 |
-| engine insertion at SS, flow estimate | 250 ps mean, 280 ps latest | flip-flops 252.7 to 305.8 ps; extracted mean 267.6 ps | e13, `make engine-cts`, engine_clock.tcl |
-| trunk to engine pins at SS, global routes | 230 ps | 249.8 to 250.9 ps | c13 |
-| top registers at SS, global routes | engine taps + engine mean | 503.3 to 523.8 ps by tap against 518.0 ps | c13 |
-| cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (DRC, LVS traced, routing, equivalence, RTL comparison, gate simulation, crossings, mutants among them); fails: clocks (clock-pin slew), levels (the engine's run fails), and ir and electrical on pending rows that nothing fails under any more, now removed; open: slack (hold) | c13 |
-| cluster setup at SS / hold at FF | met | +133.0 ps / -0.7 ps on 1 of 11,522 endpoints (deal.fill_bound scan input); -20.6 ps before the ECO stage (c11: +37.1 / -5.0 ps) | c13 |
-| cluster slew / clock-pin slew at TT | 320 ps / 60 ps | met (c11: 4 pins) / 90.4 ps on 131 of 4,328 pins, behind the leaf balance's stages | c13 |
-| static IR drop at the top | 2.5% a rail | VDD 1.87%, VSS 2.48% (c11: 2.55%, 3.19%) | c13 |
-| cluster routing, LVS, equivalence, gate simulation, mutants | clean | pass | c13 |
-| flat timing, func, SS / FF | met | setup -79.4 ps (scan_in[1] into engine n0's SI), hold +22.8 ps / setup +85.7 ps, hold -9.8 ps (out_ready to east.tile_done) | e13 and c13, `scripts/flat_timing.sh` |
-| flat timing, shift, SS / FF | met | setup +751.8 ps, hold +22.8 ps / setup +1,006.9 ps, hold -1.4 ps | e13 and c13, `scripts/flat_timing.sh` |
-| insertion across both levels | at most 600 ps | 600.1 ps at SS (engine n0's latest flip-flop; engines 587.2 to 600.1, top 510.5 to 591.0), 423.8 ps at FF (c11: 694.3 ps) | e13 and c13, `scripts/flat_timing.sh` |
-| skew across both levels | at most 100 ps | clk 89.6 ps over the flip-flops, 93.5 ps with the SRAM pins at SS (80.6 inside each engine, 80.5 at the top), 78.9 ps at FF; csr_clk 53.9 ps (c11: 195.8 ps) | e13 and c13, `scripts/flat_timing.sh` |
-| hold buffers | under 10% of cell area | engine 5.38%, top 6.23%, flat 5.43% | e13 and c13, `scripts/shares.tcl` |
-| SLVT share | at most 35% of cells | engine 12.91%, top 5.71%, flat 12.41% | e13 and c13, `scripts/shares.tcl` |
-| partition utilization | 54% (53.5 to 54.5%) | 55.23% | e13, `scripts/shares.tcl` |
-| channels between partitions | at most 12 um | 11.664 um (spine 44.82 um) | c13, `scripts/shares.tcl` |
-| die outline | about twice as wide as tall; 230,000 to 242,000 um2 | 686.4 x 348.3 um (1.97), 239,090 um2; engine 159.84 x 145.26 um, 23,218 um2 | c13, e13 |
-| cells | about 206,000 | 427,951 flat (engine 49,737, top 30,055) | e13 and c13, `scripts/shares.tcl` |
+| engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (clocks, slack, DRC, LVS, routing, IR, mutants among them), electrical open on its pending row (slew); e14b the same with 1 slew pin (release 1.0: SIGNOFF FAIL on clock-pin slew) | e14, e14b |
+| engine setup at SS / hold at FF | met | +41.8 ps / +1.1 ps; e14b +45.7 / +3.8 ps (+19.9 / +0.9) | e14, e14b |
+| engine slew | 320 ps | 5 pins over at SS, TT and FF (worst 353.3 ps at SS), 98 and 30 before the ECO stage; e14b 1 pin at SS (327.4 ps) (20 pins, 423.2 ps) | e14, e14b |
+| engine clock-pin slew at TT | at most 60 ps | met (93.2 ps on 666 pins) | e14 |
+| engine IR drop | 0.5% a rail | VDD 0.39%, VSS 0.30% (0.293%, 0.306%) | e14 |
+| engine power (workload, TT) | | 50.6 mW (an estimate: the SRAM model) | e14 |
+| engine insertion at SS, flow estimate | 250 ps mean, 280 ps latest | flip-flops 249.8 to 305.8 ps; extracted mean 261.8 ps (252.7 to 305.8, 267.6) | e14, `make engine-cts`, engine_clock.tcl |
+| trunk to engine pins at SS, global routes | 230 ps | 249.7 to 250.8 ps (249.8 to 250.9) | c14 |
+| top registers at SS, global routes | engine taps + engine mean | 504.5 to 515.7 ps by tap against 512.1 ps | c14 |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (lock, slack, DRC, LVS traced, routing, macros, IR, equivalence, gate simulation, crossings, mutants among them), open on its pending rows: clocks (clock-pin slew), electrical (slew) and levels (the engine's OPEN) (SIGNOFF FAIL on clock-pin slew and levels) | c14 with e14 |
+| cluster setup at SS / hold at FF | met | +12.4 ps / +3.0 ps at sign-off; the ECO took hold from -29.4 ps (+13.2 / -0.7 ps on 1 endpoint) | c14 |
+| cluster slew / clock-pin slew at TT | 320 ps / 60 ps | 1 pin over at SS (330.0 ps) / 62.5 ps on 5 of 4,328 pins (met / 90.4 ps on 131 pins) | c14 |
+| static IR drop at the top | 2.5% a rail | VDD 1.87%, VSS 2.48% (the same) | c14 |
+| cluster power (workload, TT) | | 417.6 mW (an estimate: the SRAM model) | c14 |
+| flat timing, func, SS / FF | met | setup -0.1 ps (scan_in[9] into engine n2's SI), hold +31.4 ps / setup +210.3 ps, hold +1.1 ps (-79.4 and +22.8 / +85.7 and -9.8) | c14 with e14, `scripts/flat_timing.sh` |
+| flat timing, shift, SS / FF | met | setup +729.1 ps, hold +31.4 ps / setup +998.7 ps, hold +1.1 ps (hold -1.4 ps at FF) | c14 with e14, `scripts/flat_timing.sh` |
+| insertion across both levels | at most 600 ps | 606.2 ps at SS (engine n0's latest flip-flop; engines 588.5 to 606.2), 416.0 ps at FF (600.1 ps) | c14 with e14, `scripts/flat_timing.sh` |
+| skew across both levels | at most 100 ps | clk 148.9 ps at SS over the flip-flops (80.6 inside each engine, 119.3 at the top, where one flip-flop of the core reset synchronizer sits at 457.3 ps and the rest lie from 528.4 to 576.6 ps), 82.7 ps at FF; csr_clk 45.4 ps (89.6 ps at SS) | c14 with e14, `scripts/flat_timing.sh` |
+| hold buffers | under 10% of cell area | engine 5.44%, top 6.94%, flat 5.54% (5.38%, 6.23%, 5.43%) | c14 with e14, `scripts/shares.tcl` |
+| SLVT share | at most 35% of cells | engine 12.95%, top 5.85%, flat 12.44% (12.91%, 5.71%, 12.41%) | c14 with e14, `scripts/shares.tcl` |
+| partition utilization | 54% (53.5 to 54.5%) | 55.37% (55.23%) | e14, `scripts/shares.tcl` |
+| channels between partitions | at most 12 um | 11.664 um (spine 44.82 um) | c14, `scripts/shares.tcl` |
+| die outline | about twice as wide as tall; 230,000 to 242,000 um2 | 686.4 x 348.3 um (1.97), 239,090 um2; engine 159.84 x 145.26 um, 23,218 um2 | c14, e14 |
+| cells | about 206,000 | 429,538 flat (engine 49,825, top 30,938) (427,951) | c14 with e14, `scripts/shares.tcl` |
 
 The flow estimates are read in the flow's own session. Figures from the SRAM's typical-only view are estimates. The
 runs are recorded in [runs/](runs/index.rst).
@@ -65,19 +65,23 @@ runs are recorded in [runs/](runs/index.rst).
 
 Closed: the specification, interface and review table; the reference and cycle models; the full RTL of both levels
 (frozen); both testbenches with coverage and mutants in CI; constraints of both levels in both modes; both levels
-through routing, the post-route ECO stage, GDS and views; the engine's routing, DRC, LVS, setup, hold and IR at
-sign-off; the cluster's routing, LVS, setup, slew and IR at sign-off; flat skew within 100 ps; `make handoff`, `make clock-report` and the integration notes.
+through routing, the post-route ECO stage, GDS and views; the engine's clocks (clock-pin slew), slack, routing, DRC,
+LVS and IR at sign-off; the cluster's setup and hold on its own; flat hold in both modes and corners; `make handoff`
+(release build, h04), `make clock-report` and the integration notes.
 
 Open (signoff/pending has each row with its figure):
-- Clock-pin slew at TT at both levels (engine 93.2 ps on 666 pins, cluster 90.4 ps on 131): the leaf balance's
-  BUFx2 stages now drive registers directly where a leaf also feeds other clock cells (450 such stages in the
-  engine). Not yet changed in the flow.
-- Engine: 20 slew pins at SS after the ECO stage; insertion over its budget (flip-flops 252.7 to 305.8 ps in the
-  flow against 280 ps, extracted mean 267.6 ps against 250); utilization 55.23% against the 53.5 to 54.5% band.
-- Cluster: hold -0.7 ps at FF on one scan input after the ECO stage; the trunk at 249.8 to 250.9 ps against 230.
-- Flat timing: setup -79.4 ps at SS in func on a scan_in port into an engine, hold -9.8 ps at FF on out_ready,
-  and insertion 600.1 ps at SS, 0.1 ps over its limit; skew meets its limit in both corners.
-- The design holds 427,951 cells flat (e13, c13; 402,774 in e11 and c11) against the 206,000 of the requirements; the specification
+- Slew after the ECO stage: the engine 5 pins at SS (353.3 ps, e14; 1 pin at 327.4 ps in e14b), the cluster 1 pin
+  (330.0 ps). The ECO's routing of its changed nets stops on DRT-1231 at both levels, the whole design is then
+  routed again on its guides, and that moves wires that the extraction before it had passed.
+- Cluster clock-pin slew at TT: 62.5 ps on 5 of 4,328 pins after routing (none over 60 ps at the tree stage).
+- Flat timing at SS in `func`: skew 148.9 ps and insertion 606.2 ps, against 89.6 and 600.1 ps in release 1.0; the
+  engine taps spread 17 ps after routing, and one flip-flop of the core reset synchronizer sits at 457.3 ps, 88 ps
+  ahead of its partner (the rest of the top lies from 528.4 to 576.6 ps); cause not read. Setup -0.1 ps
+  on scan_in[9] into engine n2. FF and the `shift` mode pass.
+- Engine insertion over its budget (flip-flops 249.8 to 305.8 ps in the flow against 280 ps, extracted mean
+  261.8 ps against 250); the trunk at 249.7 to 250.8 ps against 230; utilization over the 53.5 to 54.5% band, and
+  the locked cluster outline admits too few rows to bring it back (*Dieppe-ICE specification*, section Open items).
+- The design holds about 428,000 cells flat against the 206,000 of the requirements; the specification
   gives the cells by unit (runs e11h, c11h). ENGINES stays 8 for the rate.
 - A tile longer than one record continues in further records, so the requirement's contiguous length-headed tile
   record is not met as written (see *Dieppe-ICE specification*, section Records and merger).
@@ -87,6 +91,8 @@ Open (signoff/pending has each row with its figure):
 - Repeated code that `duplicates` still lists: the four clock-gate models of the scan check (one for each size), the DUT declarations of the reset simulations and the latency bench,
   the outline preamble of the cluster's trunk and grid scripts, and the six-line arming of the checks in eight
   engine modules (frozen RTL).
+- The ECO rule of f76df98 (splitting sized nets that keep under a quarter of the limit) ran on the engine only
+  (e14b); the cluster c14 and its sign-off are on the rules of cca5753, and the cluster was not built on e14b's views.
 
 ## Using the repository
 
