@@ -89,8 +89,9 @@ Open (signoff/pending has each row with its figure):
   assertion forbids it), a record-slot clock gate inverted, and rice_coder's current_tile captured every cycle; in the
   cluster, fill_writer's beat_first stuck at 1 and record_buffer's slot 0 word 22 enable.
 - Repeated code that `duplicates` still lists: the four clock-gate models of the scan check (one for each size), the DUT declarations of the reset simulations and the latency bench,
-  the outline preamble of the cluster's trunk and grid scripts, and the six-line arming of the checks in eight
-  engine modules (frozen RTL).
+  the outline preamble of the cluster's trunk and grid scripts, the centre-of-loads sum of the ECO's wire split and
+  the tree's far-sink repeaters (flow/common/eco_procs.tcl and far_sinks.tcl, whose change would rebuild both levels'
+  trees), and the six-line arming of the checks in eight engine modules (frozen RTL).
 - The ECO rule of f76df98 (splitting sized nets that keep under a quarter of the limit) ran on the engine only
   (e14b); the cluster c14 and its sign-off are on the rules of cca5753, and the cluster was not built on e14b's views.
 
