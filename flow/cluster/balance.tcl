@@ -19,6 +19,14 @@ if {![info exists ::balance_parasitics]} {
 if {![info exists ::balance_prefix]} {
   set ::balance_prefix clock_balance_delay
 }
+# Global routes read the top's register trees later than the routed wires do. In run c15 the registers
+# lay from 501.0 to 511.6 ps by tap at SS on global routes (about 509 ps on average), and at 490.3 ps on
+# average on the routed cluster's extraction (flat, midway between early and late arrival, the measure
+# of this balance), while the west engine clk pins moved by less than 6 ps: the top then came 12 ps
+# ahead of the west engines and set the flat skew. The balance on global routes aims that much later.
+if {![info exists ::balance_register_offset]} {
+  set ::balance_register_offset 0.0
+}
 
 set block [ord::get_db_block]
 set tap_pins [lmap column {0 1 2 3} {pin_by_name clock_trunk_tap_$column Y}]
@@ -132,7 +140,7 @@ lassign [location [$block findInst clock_trunk_centre]] fork_x fork_y
 for {set round 0} {1} {incr round} {
   set means [tap_means $block $register_taps]
   lassign [pin_arrival_range clk $tap_pins] engine_min engine_max
-  set target [expr {($engine_min + $engine_max) / 2.0 + $engine_clock_mean}]
+  set target [expr {($engine_min + $engine_max) / 2.0 + $engine_clock_mean + $::balance_register_offset}]
   puts [format "Trunk round %d: engine taps %.1f to %.1f ps, registers by tap (columns 0 to 3, west, east) %s ps, target %.1f ps" \
     $round $engine_min $engine_max [join [lmap mean $means {format %.1f $mean}] " "] $target]
   if {$::balance_stages >= $max_delay_stages} {

@@ -18,6 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set ::balance_parasitics -global_routing
 set ::balance_prefix clock_balance_grt_delay
+set ::balance_register_offset 19.0      ;# ps, the top's register trees from global routes to extraction (c15)
 source $::env(CLUSTER_FLOW_DIR)/balance.tcl
 detailed_placement
 global_connect

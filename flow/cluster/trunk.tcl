@@ -140,3 +140,23 @@ foreach kind {trunk register} offset {-1.0 1.0} {
 # The tree builder repeats the trunk's long wires itself, so the trunk is held only after it
 # (balance.tcl).
 global_connect
+
+# SPACING
+# The trunk's nets are made here, so the tree builder gives them no non-default rule. Without one, two
+# signal nets ran beside the east repeater's net on M6 in c15 and coupled 16.9 fF to it, and the east
+# engine taps came 15 to 21 ps after the west ones once routed, level on global routes. The nets along
+# the spine, from each fork to its repeater and from the repeater to the branch and on to the taps,
+# get double spacing on M6 and M7, where they run. The taps' nets into the station fences stay on the
+# default rule: with the rule there, global routing gave it up on two of them, each time starting its
+# overflow iterations again, and took ten times as long (trials ctrial2 and ctrial3).
+create_ndr -name clock_trunk_spacing -spacing {M6 *2 M7 *2}
+set spaced 0
+foreach kind {trunk register} {
+  foreach side {west east} {
+    foreach name [list clock_${kind}_fork_$side clock_${kind}_repeater_$side clock_${kind}_$side] {
+      assign_ndr -ndr clock_trunk_spacing -net [[[[$block findInst $name] findITerm Y] getNet] getName]
+      incr spaced
+    }
+  }
+}
+puts "Clock trunk: double spacing on M6 and M7 for $spaced nets"
