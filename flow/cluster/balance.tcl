@@ -21,9 +21,11 @@ if {![info exists ::balance_prefix]} {
 }
 # Global routes read the top's register trees later than the routed wires do. In run c15 the registers
 # lay from 501.0 to 511.6 ps by tap at SS on global routes (about 509 ps on average), and at 490.3 ps on
-# average on the routed cluster's extraction (flat, midway between early and late arrival, the measure
-# of this balance), while the west engine clk pins moved by less than 6 ps: the top then came 12 ps
-# ahead of the west engines and set the flat skew. The balance on global routes aims that much later.
+# average on the routed cluster's extraction (midway between early and late arrival, the measure of this
+# balance), 19 ps earlier, while the west engine clk pins moved from 243.6 to 244.5 ps to 236.2 to
+# 241.7 ps. Flat timing then clocked the top 12 ps ahead of the west engines' flip-flops, and the top's
+# earliest register set the skew. The balance on global routes aims 19 ps later, which leaves the top
+# within the engines' window if the pins move as in c15.
 if {![info exists ::balance_register_offset]} {
   set ::balance_register_offset 0.0
 }
