@@ -84,7 +84,7 @@ cluster-route: cluster-grt
 		$(CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # As in the engine, the ECO's settings are read by its own call only.
-CLUSTER_ECO_SCRIPTS = flow/cluster/eco.mk flow/common/eco_swap.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
+CLUSTER_ECO_SCRIPTS = flow/cluster/eco.mk flow/cluster/eco_reference.tcl flow/common/eco_swap.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
 	flow/common/eco_check.tcl flow/common/eco_procs.tcl flow/common/orfs.mk
 
 cluster-eco: cluster-route
