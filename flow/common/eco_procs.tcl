@@ -17,12 +17,19 @@ proc eco_slew_violators {corner} {
   return $pins
 }
 
+# find_timing_paths gives the worst path of each path group, so the worst slack is the least of them.
+# Taking the first alone read +103.6 ps of setup at SS on the routed cluster of run c17, from the group
+# of a register's scan enable, while the clk group's worst was +5.2 ps.
 proc eco_worst {path_delay corner} {
   set ends [find_timing_paths -path_delay $path_delay -scenes $corner -group_path_count 1]
   if {[llength $ends] == 0} {
     error "ECO check: no $path_delay path at $corner"
   }
-  return [expr {[[lindex $ends 0] slack] * 1e12}]
+  set worst [[lindex $ends 0] slack]
+  foreach end $ends {
+    set worst [expr {min($worst, [$end slack])}]
+  }
+  return [expr {$worst * 1e12}]
 }
 
 proc eco_figures {} {
