@@ -11,17 +11,18 @@ After release 1.0
 =================
 
 The hand-off views and the figures below are those of release 1.0. The closure runs after it (the latest are
-engine e15 and cluster c15; run record *Sixth closure round*) change what the chip sees as follows, and are not
+engine e16 and cluster c17; run record *Seventh closure round*) change what the chip sees as follows, and are not
 yet a hand-off:
 
-* The cluster's ``clk`` insertion at SS is 608.0 ps (600.1 ps in release 1.0) and its skew 117.6 ps, over the
-  specification's 600 ps and 100 ps; at FF 419.2 ps and 79.9 ps. The top's registers lie from 490.4 to 548.8 ps
-  at SS and the engines' flip-flops from 509.7 to 608.0 ps.
+* The cluster's ``clk`` insertion at SS is 559.7 ps (600.1 ps in release 1.0) and its skew 79.5 ps over the
+  flip-flops, 84.7 ps with the SRAM clock pins; at FF 385.7 ps and 60.3 ps. The top's registers lie from 497.8 to
+  555.5 ps at SS and the engines' flip-flops from 480.1 to 559.7 ps. The chip balances the four clusters to these.
+* The trunk's nets along the spine carry double spacing on M6 and M7.
 * Every data input of the engine's views carries a 200 ps transition limit, which the top's repair holds; the
   cluster's own port budgets are unchanged.
-* The engine e15 is signed off (SIGNOFF PASS), and the cluster c15 with it: setup +13.1 ps at SS, hold +4.8 ps
-  at FF, IR drop VDD 1.87% and VSS 2.48%. Flat timing across both levels and the engine's utilization remain
-  open (*Dieppe-ICE specification*, section Open items).
+* The engine e16 is signed off (SIGNOFF PASS), and the cluster c17 with it, and flat timing across both levels
+  passes in both modes at SS and FF (setup +8.8 ps and hold +29.8 ps at SS in ``func``, hold +4.3 ps at FF). The
+  engine's utilization remains open (*Dieppe-ICE specification*, section Open items).
 
 Outline
 =======

@@ -686,7 +686,13 @@ M4 and M5, and their leaf nets on the signal layers. The lengths from the centre
 construction, and so are the stages: each half of each tree has a fork of its own at the centre and a repeater
 halfway to its branch buffer. With one fork driving both halves, the tree builder's wire repair split the 343 um
 fork net with one buffer more on the east, so the east engine taps came 21 ps late and the balance delayed the west
-taps to match (run c14). The core reset synchronizer's first stage is placed beside its second stage before the
+taps to match (run c14). The twelve nets along the spine, from each fork to its repeater, from the repeater to its
+branch buffer and from the branch buffer to its taps, carry double spacing on M6 and M7. Without it, two signal
+nets ran beside the east repeater's net on M6 in run c15 and coupled 16.9 fF to it, and the east engine taps came
+15 to 21 ps after the west ones once routed, though level on global routes; with it the eight engine pins lay
+within 1.7 ps after routing (run c16). The taps' own nets into the station fences keep the default rule, since the
+global router gave the rule up on two of them and began its overflow iterations again each time, which made it ten
+times slower (trials ctrial2 and ctrial3). The core reset synchronizer's first stage is placed beside its second stage before the
 trunk is built, so that both hang on one leaf. Left where the placer pulls it, at the ``rst_n`` pin 150 um south of
 the spine, it was given a copy of its register tap fed from the trunk past the tap's own tree, and was clocked 88 ps
 ahead of its partner (run c14).
@@ -701,7 +707,11 @@ of CI carry ``engine_insertion_target`` there. The stages go in behind the regis
 early, then ahead of each register tap that is still early, or behind the engine fork when a tap comes late. A stage
 at a fork takes the master of the driver that it follows, since a weaker one drives the fork's long wires itself (a
 BUFx4 there added 114 ps, run c13t). The same balance runs again on the global routes' parasitics after the repair
-on global routes (``flow/cluster/grt_balance.tcl``), and flat timing reads it once more after detailed routing. The engine views add
+on global routes (``flow/cluster/grt_balance.tcl``), and flat timing reads it once more after detailed routing.
+There the target lies 19 ps later, because the top's register trees come that much earlier once routed than their
+global routes say (run c15: about 509 ps on global routes, 490.3 ps extracted, at SS midway between early and late
+arrival). In run c16 the engine pins came 19 ps earlier than on global routes as well, and the top's registers lay
+about 9 ps after the engines' flip-flops. The engine views add
 the engine's own tree to the arrival at its ``clk`` pin, so the trunk's share is read at the engine taps.
 
 Port budgets count from the mean clock arrival at the port registers, not from the ``clk`` port. The insertion delay
@@ -1315,16 +1325,11 @@ latest figure and run.
 
 * Size: the cluster holds about 428,000 cells flat against the 206,000 of the requirements (section Engine count
   and size gives the cells by unit and their reasons).
-* The engine's tree takes about 260 ps on average at SS, over the plan's 250 ps, and its latest flip-flop about
-  306 ps against 280; the trunk takes about 244 ps to the engine taps on global routes and 255 to 276 ps once
-  routed, against its budget of 230 ps (Clocking).
-* Flat timing at SS: the trunk's arrivals move after detailed routing, where the balance on global routes does not
-  see them. In run c15 the east engine taps came 15 to 21 ps after the west ones, because two signal nets ran
-  beside the east repeater's net on M6 (16.9 fF of coupling; the trunk's nets carry no non-default rule), and the
-  top's registers came 30 to 40 ps ahead of the engines' flip-flops, so that insertion (608.0 ps), skew (117.6 ps)
-  and the setup of ``out_ready`` into the merger (-16.1 ps, budgeted from the mean over both levels) miss their
-  targets.
-* Partition utilization lies about one point over the 53.5 to 54.5% band (55.39%, run e15). The largest outline
+* The engine's tree takes about 262 ps on average at SS in the flow (286.5 ps after the pin in flat timing, late
+  arrivals), over the plan's 250 ps, and its latest flip-flop about 306 ps in the flow (331.9 ps flat) against 280
+  (Clocking). Across both levels the limits hold: insertion 559.7 ps and skew 84.7 ps over every clock pin at SS
+  (runs c17 with e16). The trunk meets its 230 ps: 226.0 to 227.8 ps to the engine pins once routed.
+* Partition utilization lies about one point over the 53.5 to 54.5% band (55.39%, runs e15 and e16). The largest outline
   that the locked limits admit, an engine of 161.136 x 146.88 um (23,668 of at most 23,700 um2) in a cluster of
   241,714 um2, held the trial's routed cells at 54.51% (run e15u), since the repairs and the ECO add cells with
   the room they are given (12,147 um2 in e11, 12,541 um2 in e15u).

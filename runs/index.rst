@@ -607,6 +607,44 @@ tree on, the figures are those named in the row. DRC is the detailed router's co
      - 0
      - 0 (sign-off DRC and LVS pass)
      - utilization 54.51% (12,541 um2 of cells); first ECO -14.5 ps hold at FF with the clock rerouted
+   * - ctrial4
+     - c15's placement, tree, global and detailed route with double spacing on M6 and M7 for the twelve trunk nets
+       along the spine (branch trunk-ndr-mid)
+     - detailed route, flow extraction
+     - not read
+     - not read
+     - not read
+     - 0 (global and detailed route)
+     - not run
+     - engine pins 226.4 to 230.2 ps routed (c15: 236.2 to 256.7 ps); global route 30.6 min, no rule given up
+   * - e16
+     - ``make signoff`` on 37c8c73 in a clone seeded from c15's build; stages up to routing kept, ECO again with the
+       clock nets kept in the whole-design reroute (records/closure-seventh.rst)
+     - GDS, sign-off
+     - +49.0 (sign-off)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 (sign-off routing, DRC and LVS pass)
+     - SIGNOFF PASS, 28 checks; IR 0.38% and 0.30%; engine mean 262.4 ps in its view
+   * - c16
+     - ``make signoff`` on 37c8c73 on the views of e16, from synthesis: trunk spacing, balance target 19 ps later
+     - GDS, sign-off
+     - -0.9 (sign-off, 3 endpoints)
+     - -1.4
+     - +3.5 (FF, sign-off)
+     - 0
+     - 0 (sign-off DRC, 3,148 s, and LVS pass)
+     - SIGNOFF FAIL on setup (out_ready); FLAT TIMING PASS: SS +1.7/+29.8 ps, insertion 559.7 ps, skew 79.5 ps
+   * - c17
+     - c16's routed cluster: ECO again with the reference step (f1936ef), GDS, sign-off and own checks
+     - GDS, sign-off
+     - +6.2 (sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - 0
+     - 0 (sign-off DRC, 3,234 s, and LVS pass)
+     - SIGNOFF PASS, 29 checks with e16; FLAT TIMING PASS: SS +8.8/+29.8 ps; 39 Vt swaps for setup (c16: 13)
 
 Records:
 
@@ -636,3 +674,5 @@ Records:
   c14t, c14g, e14, e14b, c14)
 - `records/closure-sixth.rst`: ECO slew and hold after rerouting, the trunk's halves, the reset synchronizer and the
   largest outline (ctrial, ctrial2, ctrial3, e15, c15, e15u)
+- `records/closure-seventh.rst`: the trunk's spacing, the top's balance target and the ECO's reference and worst
+  slack (ctrial4, e16, c16, c17)

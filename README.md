@@ -10,14 +10,16 @@ four in MX south of it.
 
 ![Routed cluster](runs/cluster_route.png)
 
-The design is **not signed off**: both levels give SIGNOFF PASS (engine e15, cluster c15), but two of the
-project's own checks still fail, flat timing across both levels and the engine's utilization. Release 1.0 is
-commit f8c6bcd: `make signoff` ran on a clean clone with an empty build folder
+Both levels give SIGNOFF PASS (engine e16, cluster c17 with e16) and flat timing across both levels passes in
+both modes at SS and FF. The design is still not signed off as a whole: the project's own utilization check fails
+(55.39% against 53.5 to 54.5%, after three attempts), and the engine's own clock budgets are missed (listed
+below). Release 1.0 is commit f8c6bcd:
+`make signoff` ran on a clean clone with an empty build folder
 ([runs/records/release-1.0.rst](runs/records/release-1.0.rst), runs e13 and c13). The latest closure runs
-([runs/records/closure-sixth.rst](runs/records/closure-sixth.rst)) are engine e15 and cluster c15, `make signoff`
-of 7e0b20e in a clone whose build folder was seeded from c14's, so that the engine kept e14's stages up to routing
-by their content hashes and ran its ECO again, and the cluster ran from its floorplan. e15u is a trial of the
-largest outline that the locked limits admit (engine only, not landed).
+([runs/records/closure-seventh.rst](runs/records/closure-seventh.rst)) are engine e16 and cluster c16, `make
+signoff` of 37c8c73 in a clone whose build folder was seeded from c15's (the engine kept its stages up to routing by
+their content hashes and ran its ECO again, the cluster ran from synthesis), and c17, the cluster's ECO stage and
+everything after it again on f1936ef. No run has yet been made from an empty build folder on these commits.
 
 RTL freeze: the RTL is frozen at commit 93622cb. Its one change after the first freeze (77880c0, the merger's output
 lanes) arms the engine's simulation checks on reset, because the cluster's gate simulation failed on them (run
@@ -25,41 +27,41 @@ c10); synthesis does not see it. Later RTL changes need a reason from a report, 
 
 ## Targets and measured results
 
-Figures from the closure runs e15 and c15 unless a row names another run; release 1.0 (e13, c13) in brackets.
+Figures from the closure runs e16 and c17 unless a row names another run; release 1.0 (e13, c13) in brackets.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile period of one engine (bench) | at most 2,300 cycles | 2,164 | e15, `signoff run` (bench) |
+| tile period of one engine (bench) | at most 2,300 cycles | 2,164 | e16, `signoff run` (bench) |
 | sustained input rate (bench) | at least 7 samples a cycle | 7.568 | `cluster_tb +test=workload` |
 | tile period (cycle model) | at most 2,300 cycles | 2,151 (2,183 to last code word) | `model/cycle_model.py` |
 | loop from neighbor read to write-back | at most 12 cycles | 12 | `tests/latency/run.sh` |
 | west port to buffer write, every engine | at most 7, equal | 6 | `tests/latency/run.sh` |
 | engine to east port, every engine | at most 7, equal | 3 to the output lane, 6 to out_valid | `tests/latency/run.sh` |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff run --only coverage` |
-| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (SIGNOFF FAIL on clock-pin slew) | e15 |
-| engine setup at SS / hold at FF | met | +36.2 ps / +3.8 ps (+19.9 / +0.9) | e15 |
-| engine slew | 320 ps | met at SS, TT and FF; 98 and 30 pins before the ECO stage (20 pins, 423.2 ps) | e15 |
-| engine clock-pin slew at TT | at most 60 ps | met (93.2 ps on 666 pins) | e15 (tree of e14) |
-| engine IR drop | 0.5% a rail | VDD 0.39%, VSS 0.30% (0.293%, 0.306%) | e15 |
-| engine power (workload, TT) | | 50.6 mW (an estimate: the SRAM model) | e15 |
-| engine insertion at SS, flow estimate | 250 ps mean, 280 ps latest | flip-flops 249.8 to 305.8 ps; extracted mean 261.8 ps (252.7 to 305.8, 267.6) | e14 (e15 keeps its tree), `make engine-cts`, engine_clock.tcl |
-| trunk to engine pins at SS | 230 ps | 243.6 to 244.5 ps on global routes, 254.5 to 276.1 ps routed (249.8 to 250.9 on global routes) | c15 |
-| top registers at SS, global routes | engine taps + engine mean | 501.0 to 511.6 ps by tap against 506.0 ps | c15 |
-| cluster sign-off | SIGNOFF PASS | SIGNOFF PASS with e15, 29 checks (SIGNOFF FAIL on clock-pin slew and levels) | c15 |
-| cluster setup at SS / hold at FF | met | +13.1 ps / +4.8 ps at sign-off; the ECO took hold from -5.6 ps (+13.2 / -0.7 ps on 1 endpoint) | c15 |
-| cluster slew / clock-pin slew at TT | 320 ps / 60 ps | met / met, worst 41.7 ps on the flow's extraction (met / 90.4 ps on 131 pins) | c15 |
-| static IR drop at the top | 2.5% a rail | VDD 1.87%, VSS 2.48% (the same) | c15 |
-| cluster power (workload, TT) | | 417.8 mW (an estimate: the SRAM model) | c15 |
-| flat timing, func, SS / FF | met | setup -16.1 ps (out_ready into the merger's registers), hold +29.4 ps / setup +223.4 ps, hold +3.8 ps (-79.4 and +22.8 / +85.7 and -9.8) | c15 with e15, `scripts/flat_timing.sh` |
-| flat timing, shift, SS / FF | met | setup +734.9 ps, hold +29.4 ps / setup +1003.1 ps, hold +3.8 ps (hold -1.4 ps at FF) | c15 with e15, `scripts/flat_timing.sh` |
-| insertion across both levels | at most 600 ps | 608.0 ps at SS (engine n2's latest flip-flop; engines 586.2 to 608.0), 419.2 ps at FF (600.1 ps) | c15 with e15, `scripts/flat_timing.sh` |
-| skew across both levels | at most 100 ps | clk 117.6 ps at SS over the flip-flops (76.4 inside each engine, 58.3 at the top, which lies from 490.4 to 548.8 ps), 79.9 ps at FF; csr_clk 81.1 ps (89.6 ps at SS) | c15 with e15, `scripts/flat_timing.sh` |
-| hold buffers | under 10% of cell area | engine 5.44%, top 6.67%, flat 5.52% (5.38%, 6.23%, 5.43%) | c15 with e15, `scripts/shares.tcl` |
-| SLVT share | at most 35% of cells | engine 13.00%, top 5.98%, flat 12.50% (12.91%, 5.71%, 12.41%) | c15 with e15, `scripts/shares.tcl` |
-| partition utilization | 54% (53.5 to 54.5%) | 55.39%; 54.51% at the largest outline within the locked limits (e15u) (55.23%) | e15, e15u, `scripts/shares.tcl` |
-| channels between partitions | at most 12 um | 11.664 um (spine 44.82 um) | c15, `scripts/shares.tcl` |
-| die outline | about twice as wide as tall; 230,000 to 242,000 um2 | 686.4 x 348.3 um (1.97), 239,090 um2; engine 159.84 x 145.26 um, 23,218 um2 | c15, e15 |
-| cells | about 206,000 | 429,443 flat (engine 49,852, top 30,627) (427,951) | c15 with e15, `scripts/shares.tcl` |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (SIGNOFF FAIL on clock-pin slew) | e16 |
+| engine setup at SS / hold at FF | met | +49.0 ps / +4.3 ps (+19.9 / +0.9) | e16 |
+| engine slew | 320 ps | met at SS, TT and FF; 98 and 30 pins before the ECO stage (20 pins, 423.2 ps) | e16 |
+| engine clock-pin slew at TT | at most 60 ps | met (93.2 ps on 666 pins) | e16 (tree of e14) |
+| engine IR drop | 0.5% a rail | VDD 0.38%, VSS 0.30% (0.293%, 0.306%) | e16 |
+| engine power (workload, TT) | | 50.6 mW (an estimate: the SRAM model) | e16 |
+| engine insertion at SS | 250 ps mean, 280 ps latest | flow: flip-flops 249.8 to 305.8 ps, view mean 262.4 ps; flat: 254.2 to 331.9 ps after the pin, mean 286.5 ps (late arrivals) (252.7 to 305.8, 267.6) | e16 (tree of e14), c17 with e16 |
+| trunk to engine pins at SS | 230 ps, within 12 ps | 228.4 to 229.2 ps on global routes; 226.0 to 227.8 ps routed, flat (249.8 to 250.9 on global routes) | c17 with e16, `make clock-report` |
+| top registers at SS, global routes | engine taps + engine mean + 19 ps | 501.4 to 515.8 ps by tap against 510.2 ps | c16 (c17 keeps it) |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF PASS with e16, 29 checks, DRC 3,234 s (SIGNOFF FAIL on clock-pin slew and levels); c16: SIGNOFF FAIL on setup, -0.9 ps | c17 |
+| cluster setup at SS / hold at FF | met | +6.2 ps (out_ready into the merger's output registers) / +3.5 ps at sign-off; the ECO took hold from -14.4 ps (+13.2 / -0.7 ps on 1 endpoint) | c17 |
+| cluster slew / clock-pin slew at TT | 320 ps / 60 ps | met / met at sign-off (met / 90.4 ps on 131 pins) | c17 |
+| static IR drop at the top | 2.5% a rail | VDD 1.87%, VSS 2.48% (the same) | c17 |
+| cluster power (workload, TT) | | 417.8 mW (an estimate: the SRAM model) | c17 |
+| flat timing, func, SS / FF | met | setup +8.8 ps (out_ready into the merger's registers), hold +29.8 ps / setup +229.4 ps, hold +4.3 ps (-79.4 and +22.8 / +85.7 and -9.8) | c17 with e16, `scripts/flat_timing.sh` |
+| flat timing, shift, SS / FF | met | setup +709.3 ps, hold +29.8 ps / setup +988.2 ps, hold +4.3 ps (hold -1.4 ps at FF) | c17 with e16, `scripts/flat_timing.sh` |
+| insertion across both levels | at most 600 ps | 559.7 ps at SS (engine n0's latest flip-flop; engines 557.7 to 559.7), 385.7 ps at FF (600.1 ps) | c17 with e16, `scripts/flat_timing.sh` |
+| skew across both levels | at most 100 ps | clk 79.5 ps at SS over the flip-flops, 84.7 ps with the SRAM pins (77.6 inside each engine, 57.7 at the top, which lies from 497.8 to 555.5 ps), 60.3 ps at FF; csr_clk 86.7 ps (89.6 ps at SS) | c17 with e16, `scripts/flat_timing.sh` |
+| hold buffers | under 10% of cell area | engine 5.44%, top 6.87%, flat 5.53% (5.38%, 6.23%, 5.43%) | c17 with e16, `scripts/shares.tcl` |
+| SLVT share | at most 35% of cells | engine 13.00%, top 5.80%, flat 12.48% (12.91%, 5.71%, 12.41%) | c17 with e16, `scripts/shares.tcl` |
+| partition utilization | 54% (53.5 to 54.5%) | 55.39%; 54.51% at the largest outline within the locked limits (e15u) (55.23%) | e16, e15u, `scripts/shares.tcl` |
+| channels between partitions | at most 12 um | 11.664 um (spine 44.82 um) | c17, `scripts/shares.tcl` |
+| die outline | about twice as wide as tall; 230,000 to 242,000 um2 | 686.4 x 348.3 um (1.97), 239,090 um2; engine 159.84 x 145.26 um, 23,218 um2 | c17, e16 |
+| cells | about 206,000 | 429,559 flat (engine 49,852, top 30,743) (427,951) | c17 with e16, `scripts/shares.tcl` |
 
 The flow estimates are read in the flow's own session. Figures from the SRAM's typical-only view are estimates. The
 runs are recorded in [runs/](runs/index.rst).
@@ -73,24 +75,22 @@ flat hold in both modes and corners; `make handoff` (release build, h04), `make 
 notes.
 
 Open (signoff/pending has each row with its figure):
-- Flat timing at SS in `func`: setup -16.1 ps on out_ready into the merger's registers, insertion 608.0 ps and skew
-  117.6 ps. The trunk's arrivals move after detailed routing: the east engine taps come 15 to 21 ps after the west
-  ones, level on global routes, because two signal nets run beside the east repeater's net on M6 and add 16.9 fF of
-  coupling (the trunk's nets carry no non-default rule; double spacing on them made global routing ten times
-  slower in trials ctrial2 and ctrial3); and the top's registers lie 30 to 40 ps ahead of the
-  engines' flip-flops, while the port budgets count from the mean over both levels. FF and the `shift` mode pass.
-- Engine insertion over its budget (flip-flops 249.8 to 305.8 ps in the flow against 280 ps, extracted mean
-  261.8 ps against 250); the trunk at 243.6 to 244.5 ps on global routes against 230.
-- Utilization over the 53.5 to 54.5% band: 55.39% (e15), and 54.51% at the largest outline that the locked limits
-  admit (e15u), the third attempt (*Dieppe-ICE specification*, section Open items).
+- Utilization over the 53.5 to 54.5% band: 55.39% (e15, e16), and 54.51% at the largest outline that the locked
+  limits admit (e15u), the third attempt (*Dieppe-ICE specification*, section Open items).
+- Engine insertion over its own budgets (flip-flops 249.8 to 305.8 ps in the flow against 280 ps, view mean
+  262.4 ps against 250); the limits across both levels hold (559.7 ps, skew 84.7 ps at SS).
+- The cluster's setup at SS passes in c17 by 6.2 ps; in c16 sign-off read -0.9 ps on out_ready into the merger's
+  output registers, which the ECO stage had not seen (its sessions timed the port budgets from a reference register
+  chosen before routing, and its check took the first path group's worst slack). c17 ran with the reference step;
+  the check's fix (90c8508) has not yet run in a full chain.
 - The ECO's routing of its changed nets still stops on DRT-1231 in the engine (scan-enable pins of flip-flops on nets
-  that the ECO did not touch); the whole design is then routed again with the clock nets kept, and a second pass
-  repairs what that leaves. The cluster's changed nets routed alone in c15. e15 ran before the clock nets were kept
-  (f82afef); e15u ran after it.
+  that the ECO did not touch); the whole design is then routed again with the clock nets kept (e16), and a second
+  pass repairs what that leaves. The cluster's changed nets routed alone in c16 and c17.
+- No `make signoff` from an empty build folder has run on the commits of e16, c16 and c17.
 - Mutant survivors that no port can reach: in the engine, result_port's head_full on a grant without a record (an
   assertion forbids it), a record-slot clock gate inverted, and rice_coder's current_tile captured every cycle; in the
   cluster, fill_writer's beat_first stuck at 1 and record_buffer's slot 0 word 22 enable.
-- Repeated code that `duplicates` still lists (123 pairs on 7b6daf0, most of them inside the frozen RTL): in the
+- Repeated code that `duplicates` still lists (123 pairs on 37c8c73, most of them inside the frozen RTL): in the
   benches, the constant port lists of the two scan benches (each ties its own DUT's functional inputs, so that
   Verilator drops the logic behind them), the engine reset bench's declarations, which match the sign-off
   testbench, the output checks of the two reset benches, the probe ports of the latency bench and the two
@@ -131,7 +131,8 @@ latency check and the four-state reset simulation. It takes hours and runs outsi
 `engine-final` and `engine-abstract`, and the same for `cluster-`. Global routing at both levels ends with a repair on the global
 routes' parasitics and a global route again, in a second round where the first leaves a miss
 (`flow/common/grt_repair.tcl`); the cluster routes globally at a layer adjustment of 0.15
-(`flow/cluster/fastroute.tcl`). The ECO stage swaps Vt in place, adds buffers, routes the changed nets and, where
+(`flow/cluster/fastroute.tcl`). The ECO stage (at the cluster after reading the flow constraints again on the routed
+design's extraction, `flow/cluster/eco_reference.tcl`) swaps Vt in place, adds buffers, routes the changed nets and, where
 the router stops, the whole design again on its guides. A stage is redone when the content
 of its inputs, the tool versions or the thread count change; the recorded runs use eight threads. Build outputs go
 to `build/`.
