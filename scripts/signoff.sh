@@ -30,6 +30,14 @@ bumps_current() {
 
 mkdir -p build/signoff-logs
 
+# RTL SIMULATIONS
+# They read no build output, so they run beside the engine's build.
+rtl_checks() {
+    step latency env BUILD_DIR=build/tests/latency tests/latency/run.sh
+    step reset-x env BUILD_DIR=build/tests/reset_x tests/reset_x/run.sh
+}
+lane rtl build/signoff-logs/rtl-checks.log rtl_checks
+
 # BUILD
 step engine-gds make --no-print-directory engine-final NUM_CORES="$flow_cores"
 step engine-views make --no-print-directory engine-abstract NUM_CORES="$flow_cores"
@@ -45,15 +53,21 @@ step cluster-gds make --no-print-directory cluster-final NUM_CORES="$flow_cores"
 step bump-map bumps_current
 step engine-signoff wait "$engine_signoff"
 tail -n 40 build/signoff-logs/engine.log
-step cluster-signoff signoff_step signoff/cluster.toml build/signoff-logs/cluster.log "$cores"
-tail -n 60 build/signoff-logs/cluster.log
 
-# OWN CHECKS
+# CLUSTER SIGN-OFF BESIDE THE OWN CHECKS
+# The own checks read the routed databases under build/engine and build/cluster, not the sign-off
+# run's folder, so they run while the cluster's sign-off run (most of it the rule deck) goes on.
+cluster_signoff() {
+    step cluster-signoff signoff_step signoff/cluster.toml build/signoff-logs/cluster.log "$cores"
+}
+lane cluster-signoff build/signoff-logs/cluster-lane.log cluster_signoff
+
 step scan-shift tests/scan/run.sh
 step flat-timing scripts/flat_timing.sh --out build/flat_timing
 step clock-report make --no-print-directory clock-report
 step shares openroad -no_init -no_splash -exit scripts/shares.tcl
-step latency env BUILD_DIR=build/tests/latency tests/latency/run.sh
-step reset-x env BUILD_DIR=build/tests/reset_x tests/reset_x/run.sh
+
+lanes_join
+tail -n 60 build/signoff-logs/cluster.log
 
 steps_summary
