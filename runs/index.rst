@@ -645,6 +645,16 @@ tree on, the figures are those named in the row. DRC is the detailed router's co
      - 0
      - 0 (sign-off DRC, 3,234 s, and LVS pass)
      - SIGNOFF PASS, 29 checks with e16; FLAT TIMING PASS: SS +8.8/+29.8 ps; 39 Vt swaps for setup (c16: 13)
+   * - e17
+     - release 1.1: ``make signoff`` on 9867fc7 from an empty build folder on a new machine
+       (records/release-1.1.rst)
+     - GDS, sign-off
+     - +49.0 (sign-off)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 (sign-off routing, DRC and LVS pass)
+     - SIGNOFF PASS, 27 checks (lock not compared in the clone, passed alone); every figure as e16's
 
 Records:
 
@@ -676,3 +686,4 @@ Records:
   largest outline (ctrial, ctrial2, ctrial3, e15, c15, e15u)
 - `records/closure-seventh.rst`: the trunk's spacing, the top's balance target and the ECO's reference and worst
   slack (ctrial4, e16, c16, c17)
+- `records/release-1.1.rst`: release 1.1, ``make signoff`` of 9867fc7 from an empty build folder (e17, c18), under way

@@ -19,7 +19,10 @@ below). Release 1.0 is commit f8c6bcd:
 ([runs/records/closure-seventh.rst](runs/records/closure-seventh.rst)) are engine e16 and cluster c16, `make
 signoff` of 37c8c73 in a clone whose build folder was seeded from c15's (the engine kept its stages up to routing by
 their content hashes and ran its ECO again, the cluster ran from synthesis), and c17, the cluster's ECO stage and
-everything after it again on f1936ef. No run has yet been made from an empty build folder on these commits.
+everything after it again on f1936ef. Release 1.1, `make signoff` of 9867fc7 from an empty build folder
+([runs/records/release-1.1.rst](runs/records/release-1.1.rst)), is under way: its engine (e17) gave SIGNOFF PASS
+with every figure equal to e16's; its cluster (c18), the cluster's sign-off run and the own checks on that build
+have not ended yet.
 
 RTL freeze: the RTL is frozen at commit 93622cb. Its one change after the first freeze (77880c0, the merger's output
 lanes) arms the engine's simulation checks on reset, because the cluster's gate simulation failed on them (run
@@ -86,7 +89,10 @@ Open (signoff/pending has each row with its figure):
 - The ECO's routing of its changed nets still stops on DRT-1231 in the engine (scan-enable pins of flip-flops on nets
   that the ECO did not touch); the whole design is then routed again with the clock nets kept (e16), and a second
   pass repairs what that leaves. The cluster's changed nets routed alone in c16 and c17.
-- No `make signoff` from an empty build folder has run on the commits of e16, c16 and c17.
+- `make signoff` from an empty build folder on the commits of e16 and c17 (release 1.1, 9867fc7) has reached
+  SIGNOFF PASS at the engine (e17); the cluster's part (c18), its sign-off run and the own checks have not ended.
+  The run's stages took about twice as long as release 1.0's on the machine it ran on, so it goes on from its
+  stage stamps in the same clone.
 - Mutant survivors that no port can reach: in the engine, result_port's head_full on a grant without a record (an
   assertion forbids it), a record-slot clock gate inverted, and rice_coder's current_tile captured every cycle; in the
   cluster, fill_writer's beat_first stuck at 1 and record_buffer's slot 0 word 22 enable.
@@ -115,7 +121,8 @@ the engine's views from that placement, the cluster's synthesis, and `signoff ru
 steps run in three lanes side by side: the flow at eight threads, the cluster's function run, and the rest
 (`CI_CORES`, 15 by default). On a clean clone with an empty HOME it ended with `12 passed, 0 failed` after
 11.7 minutes on commit e91b22c, after 12.5 minutes on 579e185 beside the release run's project checks, and after
-10.1 minutes on ea0f14b beside a cluster trial's tree stage, and after 10.3 minutes on af63698; the sequential CI before took 27.2 minutes.
+10.1 minutes on ea0f14b beside a cluster trial's tree stage, after 10.3 minutes on af63698, and after 22.6 minutes on 9867fc7 beside the release 1.1 run's engine build, on a
+machine whose flow stages took about twice as long as before; the sequential CI before took 27.2 minutes.
 
 `make handoff` writes the views of both levels for the chip into build/handoff/ from the final databases: GDS, LEF,
 Liberty at slow, fast and typical, netlists with and without physical cells, SPEF for SS, FF and TT, the SDC of both
@@ -137,15 +144,19 @@ the router stops, the whole design again on its guides. A stage is redone when t
 of its inputs, the tool versions or the thread count change; the recorded runs use eight threads. Build outputs go
 to `build/`.
 
-The engine's `signoff run` goes beside the cluster's build (`ENGINE_SIGNOFF_CORES`, six by default) and ends
-before the cluster's run (`SIGNOFF_CORES`), since the cluster's levels check reads the engine run's report. Both
-runs write their figures to runs/signoff.csv (`--record`). Release 1.0 (commit f8c6bcd, runs e13 and c13) is the
-last `make signoff` from a clean clone: the engine took 75 minutes to its routed database and 25 to its ECO, GDS
-and views, the cluster 15 minutes to its tree and 101 from global routing to GDS, the cluster's `signoff run` 40 minutes at 14 cores (DRC 2,318 s). The
-project's checks on that build: flat timing, shares, latency, the reset simulation and the clock report
-(runs/clock_hold_report.txt) were run beside the cluster's sign-off on the same build; the scan check of the release commit stops on the three sized
-clock-gate cells that its harness had no model for, and passed on the same build with those models added after the
-release (runs/records/release-1.0.rst).
+`make signoff` (scripts/signoff.sh) runs in lanes side by side: the latency check and the reset simulation beside
+the engine's build; the engine's `signoff run` (`ENGINE_SIGNOFF_CORES`, six by default) beside the cluster's build,
+ending before the cluster's run, since the cluster's levels check reads the engine run's report; and the cluster's
+`signoff run` (`SIGNOFF_CORES`) beside the scan shift check, flat timing, the clock report and the shares, which read
+the routed databases and not the sign-off folder. Both sign-off runs write their figures to runs/signoff.csv
+(`--record`). Release 1.0 (commit f8c6bcd, runs e13 and c13) is the last `make signoff` from a clean clone that
+ended: the engine took 75 minutes to its routed database and 25 to its ECO, GDS and views, the cluster 15 minutes to
+its tree and 101 from global routing to GDS, the cluster's `signoff run` 40 minutes at 14 cores (DRC 2,318 s). The
+release 1.1 run, of 9867fc7 from an empty build folder, is under way
+([runs/records/release-1.1.rst](runs/records/release-1.1.rst)): on the machine it started on, the engine took
+203 minutes to GDS and 7 to its views, about twice release 1.0's times, and its sign-off run 31 minutes at four
+threads. Started again in the same clone, `make signoff` goes on from the first stage whose stamp is missing or
+stale.
 
 ## Layout of the repository
 
