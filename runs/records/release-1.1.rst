@@ -27,7 +27,8 @@ engine ECO                  69 m            the changed nets' routing stopped on
 engine final, GDS, views    4 + 7 m         views one corner a session, from the flow SDC without its drivers
 engine ``signoff run``      31 m            4 threads, beside the cluster's build; SIGNOFF PASS
 cluster to tree             24 m            22:17 to 22:41, on the views of e17
-cluster global route on     CLUSTER_STATE
+cluster global route        31 m            23:12; two repair rounds, trunk balance on global routes, no overflow
+cluster detailed route      not ended       from 23:12; in its third iteration (1,697 violations after the second) at 00:17
 ==========================  ==============  ===========================================================================
 
 The stage stamps hold the content of each stage's inputs, the tool versions and the thread count, so the run goes
@@ -70,7 +71,17 @@ Every figure that the engine's flow and sign-off report equals e16's, from the s
 Cluster (c18)
 =============
 
-CLUSTER_SECTION
+The cluster built from synthesis on the views of e17, which have the same content as e16's. Through global routing
+its figures equal c16's, which c17 kept up to its ECO:
+
+* Global-route repair at SS: from setup -252.0 ps, hold +4.7 ps and 149 slew pins to +7.7 ps, +9.2 ps and 5 pins
+  after the first round, and +17.3 ps, +6.1 ps and 2 pins after the second.
+* Trunk balance on the global routes: engine taps 228.4 to 229.2 ps; the top's registers by tap (columns 0 to 3,
+  west, east) 505.7, 515.8, 502.6, 510.4, 501.4 and 503.3 ps against the target of 510.2 ps after three rounds.
+  Global routing ends with no overflow (589,908 um of wire).
+
+Detailed routing had not ended when this record was written; the stage writes its stamp only at its end, so a stop
+before then loses it and the next invocation starts the cluster again from detailed routing.
 
 Open
 ====
