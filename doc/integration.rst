@@ -4,15 +4,18 @@ Dieppe-ICE integration notes
 
 The Dieppe-ICE cluster is a hard block in ASAP7 at 800 MHz with eight compression engines on a west-east bus spine.
 The chip places four copies of it, and the four must present the same clock insertion and port budgets. Every
-figure names its run: release 1.0 (engine e13, cluster c13, ``make signoff`` on commit f8c6bcd) where it was read
-again, and otherwise the first full pass (engine e11, cluster c11, commit 93622cb). The cluster is not signed off.
+figure names its run: release 1.1 (engine e17, cluster c18, commit 9867fc7) in the section below, release 1.0
+(engine e13, cluster c13, ``make signoff`` on commit f8c6bcd) where it was read again, and otherwise the first full
+pass (engine e11, cluster c11, commit 93622cb). The cluster is not signed off as a whole (the engine's
+utilization and its own insertion budgets stay open).
 
-After release 1.0
-=================
+Release 1.1
+===========
 
-The hand-off views and the figures below are those of release 1.0. The closure runs after it (the latest are
-engine e16 and cluster c17; run record *Seventh closure round*) change what the chip sees as follows, and are not
-yet a hand-off:
+Release 1.1 (engine e17, cluster c18, ``make signoff`` of commit 9867fc7 from an empty build folder; run record
+*Release 1.1: make signoff of 9867fc7 from an empty build folder*) built the closure runs e16 and c17 again with the same figures, and its hand-off views (h05) are the
+current hand-off. The figures below that name release 1.0 or the first full pass were read on those runs; the
+closure changed what the chip sees as follows:
 
 * The cluster's ``clk`` insertion at SS is 559.7 ps (600.1 ps in release 1.0) and its skew 79.5 ps over the
   flip-flops, 84.7 ps with the SRAM clock pins; at FF 385.7 ps and 60.3 ps. The top's registers lie from 497.8 to
@@ -20,8 +23,8 @@ yet a hand-off:
 * The trunk's nets along the spine carry double spacing on M6 and M7.
 * Every data input of the engine's views carries a 200 ps transition limit, which the top's repair holds; the
   cluster's own port budgets are unchanged.
-* The engine e16 is signed off (SIGNOFF PASS), and the cluster c17 with it, and flat timing across both levels
-  passes in both modes at SS and FF (setup +8.8 ps and hold +29.8 ps at SS in ``func``, hold +4.3 ps at FF). The
+* The engine e16 is signed off (SIGNOFF PASS), and the cluster c17 with it, as are e17 and c18 in release 1.1, and
+  flat timing across both levels passes in both modes at SS and FF (setup +8.8 ps and hold +29.8 ps at SS in ``func``, hold +4.3 ps at FF). The
   engine's utilization remains open (*Dieppe-ICE specification*, section Open items).
 
 Outline

@@ -654,7 +654,18 @@ tree on, the figures are those named in the row. DRC is the detailed router's co
      - +4.3 (FF)
      - 0
      - 0 (sign-off routing, DRC and LVS pass)
-     - SIGNOFF PASS, 27 checks (lock not compared in the clone, passed alone); every figure as e16's
+     - SIGNOFF PASS, 27 checks (lock not compared in the clone, passed alone), and 28 with the lock in the second
+       invocation; every figure as e16's
+   * - c18
+     - release 1.1: the cluster of the same ``make signoff`` on the views of e17, from synthesis; detailed routing
+       and everything after it in the second invocation (records/release-1.1.rst)
+     - GDS, sign-off
+     - +6.2 (sign-off)
+     - 0
+     - +3.5 (FF, sign-off)
+     - 0
+     - 0 (sign-off DRC, 6,562 s, and LVS pass)
+     - SIGNOFF PASS, 29 checks with e17; FLAT TIMING PASS, every figure as c17's; SHARES FAIL (utilization 55.39%)
 
 Records:
 
@@ -686,4 +697,4 @@ Records:
   largest outline (ctrial, ctrial2, ctrial3, e15, c15, e15u)
 - `records/closure-seventh.rst`: the trunk's spacing, the top's balance target and the ECO's reference and worst
   slack (ctrial4, e16, c16, c17)
-- `records/release-1.1.rst`: release 1.1, ``make signoff`` of 9867fc7 from an empty build folder (e17, c18), under way
+- `records/release-1.1.rst`: release 1.1, ``make signoff`` of 9867fc7 from an empty build folder (e17, c18), with its hand-off views (h05)

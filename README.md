@@ -10,19 +10,16 @@ four in MX south of it.
 
 ![Routed cluster](runs/cluster_route.png)
 
-Both levels give SIGNOFF PASS (engine e16, cluster c17 with e16) and flat timing across both levels passes in
-both modes at SS and FF. The design is still not signed off as a whole: the project's own utilization check fails
-(55.39% against 53.5 to 54.5%, after three attempts), and the engine's own clock budgets are missed (listed
-below). Release 1.0 is commit f8c6bcd:
-`make signoff` ran on a clean clone with an empty build folder
-([runs/records/release-1.0.rst](runs/records/release-1.0.rst), runs e13 and c13). The latest closure runs
-([runs/records/closure-seventh.rst](runs/records/closure-seventh.rst)) are engine e16 and cluster c16, `make
-signoff` of 37c8c73 in a clone whose build folder was seeded from c15's (the engine kept its stages up to routing by
-their content hashes and ran its ECO again, the cluster ran from synthesis), and c17, the cluster's ECO stage and
-everything after it again on f1936ef. Release 1.1, `make signoff` of 9867fc7 from an empty build folder
-([runs/records/release-1.1.rst](runs/records/release-1.1.rst)), is under way: its engine (e17) gave SIGNOFF PASS
-with every figure equal to e16's; its cluster (c18), the cluster's sign-off run and the own checks on that build
-have not ended yet.
+Release 1.1 is commit 9867fc7: `make signoff` ran on a clean clone with an empty build folder
+([runs/records/release-1.1.rst](runs/records/release-1.1.rst), engine e17, cluster c18). Both levels give SIGNOFF
+PASS (28 and 29 checks), and flat timing across both levels, scan shift, latency and the four-state reset
+simulation pass; every figure equals those of the closure runs e16 and c17. The design is still not signed off as
+a whole: the project's own utilization check fails (55.39% against 53.5 to 54.5%, after three attempts), so `make
+signoff` ended with 11 passed and 1 failed, and the engine's own clock budgets are missed (listed below). Release
+1.0 is commit f8c6bcd ([runs/records/release-1.0.rst](runs/records/release-1.0.rst), runs e13 and c13). The
+closure runs ([runs/records/closure-seventh.rst](runs/records/closure-seventh.rst)) are engine e16 and cluster
+c16, `make signoff` of 37c8c73 in a clone whose build folder was seeded from c15's, and c17, the cluster's ECO
+stage and everything after it again on f1936ef.
 
 RTL freeze: the RTL is frozen at commit 93622cb. Its one change after the first freeze (77880c0, the merger's output
 lanes) arms the engine's simulation checks on reset, because the cluster's gate simulation failed on them (run
@@ -30,7 +27,8 @@ c10); synthesis does not see it. Later RTL changes need a reason from a report, 
 
 ## Targets and measured results
 
-Figures from the closure runs e16 and c17 unless a row names another run; release 1.0 (e13, c13) in brackets.
+Figures from the closure runs e16 and c17 unless a row names another run; release 1.1 (e17, c18, `make signoff` of
+9867fc7 from an empty build folder) gave every one of them again. Release 1.0 (e13, c13) in brackets.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,7 +39,7 @@ Figures from the closure runs e16 and c17 unless a row names another run; releas
 | west port to buffer write, every engine | at most 7, equal | 6 | `tests/latency/run.sh` |
 | engine to east port, every engine | at most 7, equal | 3 to the output lane, 6 to out_valid | `tests/latency/run.sh` |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff run --only coverage` |
-| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (SIGNOFF FAIL on clock-pin slew) | e16 |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in e16 and in release 1.1 (SIGNOFF FAIL on clock-pin slew) | e16, e17 |
 | engine setup at SS / hold at FF | met | +49.0 ps / +4.3 ps (+19.9 / +0.9) | e16 |
 | engine slew | 320 ps | met at SS, TT and FF; 98 and 30 pins before the ECO stage (20 pins, 423.2 ps) | e16 |
 | engine clock-pin slew at TT | at most 60 ps | met (93.2 ps on 666 pins) | e16 (tree of e14) |
@@ -50,7 +48,7 @@ Figures from the closure runs e16 and c17 unless a row names another run; releas
 | engine insertion at SS | 250 ps mean, 280 ps latest | flow: flip-flops 249.8 to 305.8 ps, view mean 262.4 ps; flat: 254.2 to 331.9 ps after the pin, mean 286.5 ps (late arrivals) (252.7 to 305.8, 267.6) | e16 (tree of e14), c17 with e16 |
 | trunk to engine pins at SS | 230 ps, within 12 ps | 228.4 to 229.2 ps on global routes; 226.0 to 227.8 ps routed, flat (249.8 to 250.9 on global routes) | c17 with e16, `make clock-report` |
 | top registers at SS, global routes | engine taps + engine mean + 19 ps | 501.4 to 515.8 ps by tap against 510.2 ps | c16 (c17 keeps it) |
-| cluster sign-off | SIGNOFF PASS | SIGNOFF PASS with e16, 29 checks, DRC 3,234 s (SIGNOFF FAIL on clock-pin slew and levels); c16: SIGNOFF FAIL on setup, -0.9 ps | c17 |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF PASS with e16, 29 checks, DRC 3,234 s; release 1.1 (c18 with e17) the same, DRC 6,562 s at eight threads (SIGNOFF FAIL on clock-pin slew and levels); c16: SIGNOFF FAIL on setup, -0.9 ps | c17, c18 |
 | cluster setup at SS / hold at FF | met | +6.2 ps (out_ready into the merger's output registers) / +3.5 ps at sign-off; the ECO took hold from -14.4 ps (+13.2 / -0.7 ps on 1 endpoint) | c17 |
 | cluster slew / clock-pin slew at TT | 320 ps / 60 ps | met / met at sign-off (met / 90.4 ps on 131 pins) | c17 |
 | static IR drop at the top | 2.5% a rail | VDD 1.87%, VSS 2.48% (the same) | c17 |
@@ -74,7 +72,7 @@ runs are recorded in [runs/](runs/index.rst).
 Closed: the specification, interface and review table; the reference and cycle models; the full RTL of both levels
 (frozen); both testbenches with coverage and mutants in CI; constraints of both levels in both modes; both levels
 through routing, the post-route ECO stage, GDS and views; sign-off of both levels (SIGNOFF PASS, e15 and c15);
-flat hold in both modes and corners; `make handoff` (release build, h04), `make clock-report` and the integration
+flat hold in both modes and corners; `make handoff` (release builds, h04 and h05), `make clock-report` and the integration
 notes.
 
 Open (signoff/pending has each row with its figure):
@@ -82,17 +80,14 @@ Open (signoff/pending has each row with its figure):
   limits admit (e15u), the third attempt (*Dieppe-ICE specification*, section Open items).
 - Engine insertion over its own budgets (flip-flops 249.8 to 305.8 ps in the flow against 280 ps, view mean
   262.4 ps against 250); the limits across both levels hold (559.7 ps, skew 84.7 ps at SS).
-- The cluster's setup at SS passes in c17 by 6.2 ps; in c16 sign-off read -0.9 ps on out_ready into the merger's
-  output registers, which the ECO stage had not seen (its sessions timed the port budgets from a reference register
-  chosen before routing, and its check took the first path group's worst slack). c17 ran with the reference step;
-  the check's fix (90c8508) has not yet run in a full chain.
+- The cluster's setup at SS passes by 6.2 ps at sign-off (c17, c18), on out_ready into the merger's output
+  registers. In c16 sign-off read -0.9 ps there, which the ECO stage had not seen; the stage now reads the
+  constraints again on the routed design and its check takes the least slack over every path group, and c18 is
+  the first full chain with both (ECO input -39.4 ps, output +5.1 ps at SS).
 - The ECO's routing of its changed nets still stops on DRT-1231 in the engine (scan-enable pins of flip-flops on nets
-  that the ECO did not touch); the whole design is then routed again with the clock nets kept (e16), and a second
-  pass repairs what that leaves. The cluster's changed nets routed alone in c16 and c17.
-- `make signoff` from an empty build folder on the commits of e16 and c17 (release 1.1, 9867fc7) has reached
-  SIGNOFF PASS at the engine (e17); the cluster's part (c18), its sign-off run and the own checks have not ended.
-  The run's stages took about twice as long as release 1.0's on the machine it ran on, so it goes on from its
-  stage stamps in the same clone.
+  that the ECO did not touch); the whole design is then routed again with the clock nets kept (e16, e17), about 40
+  minutes of the engine's ECO stage on the machine of release 1.1. The cluster's changed nets routed alone in c16,
+  c17 and c18.
 - Mutant survivors that no port can reach: in the engine, result_port's head_full on a grant without a record (an
   assertion forbids it), a record-slot clock gate inverted, and rice_coder's current_tile captured every cycle; in the
   cluster, fill_writer's beat_first stuck at 1 and record_buffer's slot 0 word 22 enable.
@@ -127,7 +122,8 @@ its cluster's detailed routing, on a machine whose flow stages took about twice 
 `make handoff` writes the views of both levels for the chip into build/handoff/ from the final databases: GDS, LEF,
 Liberty at slow, fast and typical, netlists with and without physical cells, SPEF for SS, FF and TT, the SDC of both
 modes, and build/handoff/MANIFEST.json with each file's sha256, the run that wrote it, the commit, the budgets and
-the figures that rest on the SRAM model (runs/records/handoff-first.rst; on the release build, h04 in runs/records/release-1.0.rst). `make clock-report` gives insertion, skew
+the figures that rest on the SRAM model (runs/records/handoff-first.rst; on the release builds, h04 in runs/records/release-1.0.rst and h05 in
+runs/records/release-1.1.rst). `make clock-report` gives insertion, skew
 and shares by partition, top group, clock gate and SRAM channel from the flat routed design (runs/clock_hold_report.txt).
 
 `make signoff` rebuilds both levels to GDS, writes the engine's views, runs `signoff` on each level and the project's
@@ -149,14 +145,14 @@ the engine's build; the engine's `signoff run` (`ENGINE_SIGNOFF_CORES`, six by d
 ending before the cluster's run, since the cluster's levels check reads the engine run's report; and the cluster's
 `signoff run` (`SIGNOFF_CORES`) beside the scan shift check, flat timing, the clock report and the shares, which read
 the routed databases and not the sign-off folder. Both sign-off runs write their figures to runs/signoff.csv
-(`--record`). Release 1.0 (commit f8c6bcd, runs e13 and c13) is the last `make signoff` from a clean clone that
-ended: the engine took 75 minutes to its routed database and 25 to its ECO, GDS and views, the cluster 15 minutes to
-its tree and 101 from global routing to GDS, the cluster's `signoff run` 40 minutes at 14 cores (DRC 2,318 s). The
-release 1.1 run, of 9867fc7 from an empty build folder, is under way
-([runs/records/release-1.1.rst](runs/records/release-1.1.rst)): on the machine it started on, the engine took
-203 minutes to GDS and 7 to its views, about twice release 1.0's times, and its sign-off run 31 minutes at four
-threads. Started again in the same clone, `make signoff` goes on from the first stage whose stamp is missing or
-stale.
+(`--record`). Release 1.1 (`make signoff` of 9867fc7 from an empty build folder, runs e17 and c18,
+[runs/records/release-1.1.rst](runs/records/release-1.1.rst)) ran on a machine whose flow stages took about twice
+release 1.0's times: the engine 203 minutes to GDS and 7 to its views, its sign-off run 31 to 34 minutes at four
+threads; the cluster 55 minutes to global routing, 83 for detailed routing, 65 for its ECO (the changed nets routed
+alone) and 9 for its GDS, its sign-off run 110 minutes at eight threads (DRC 6,562 s), and the own checks beside
+it (flat timing 34 minutes, the clock report 31, scan shift 11). The run was stopped once, during the cluster's
+detailed routing; started again in the same clone, `make signoff` went on from the first stage whose stamp was
+missing or stale.
 
 ## Layout of the repository
 
