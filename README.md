@@ -117,7 +117,7 @@ steps run in three lanes side by side: the flow at eight threads, the cluster's 
 (`CI_CORES`, 15 by default). On a clean clone with an empty HOME it ended with `12 passed, 0 failed` after
 11.7 minutes on commit e91b22c, after 12.5 minutes on 579e185 beside the release run's project checks, and after
 10.1 minutes on ea0f14b beside a cluster trial's tree stage, after 10.3 minutes on af63698, after 22.6 minutes on 9867fc7 beside the release 1.1 run's engine build and after 26.3 minutes on 3e1192d beside
-its cluster's detailed routing, on a machine whose flow stages took about twice as long as before; the sequential CI before took 27.2 minutes.
+its cluster's detailed routing, and after 22.0 minutes on 4d6ef6c with nothing beside it, on a machine whose flow stages took about twice as long as before; the sequential CI before took 27.2 minutes.
 
 `make handoff` writes the views of both levels for the chip into build/handoff/ from the final databases: GDS, LEF,
 Liberty at slow, fast and typical, netlists with and without physical cells, SPEF for SS, FF and TT, the SDC of both
