@@ -77,6 +77,7 @@
       "+test=csr",
       "+test=core_reset",
       "+test=csr_reset",
+      "+test=bound_ack",
       "+test=both_resets",
       "+test=framing",
       "+test=backpressure",

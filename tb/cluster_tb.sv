@@ -1432,6 +1432,143 @@ module cluster_tb;
         open_group("bound_use");
     endtask
 
+    // BOUND ACKNOWLEDGE AFTER A CORE RESET
+    // Starts a BOUND write beside the caller and returns when csr_ack rises, with the csr_clk edges from the
+    // request to the acknowledge and the time of the request.
+    task automatic timed_bound_write(logic [31:0] value, output int acknowledge_edges, output real request_time);
+        longint start;
+        wait (side_done);
+        side_done = 0;
+        fork
+            begin
+                csr_write_register(4'h1, value);
+                side_done = 1;
+            end
+        join_none
+        @(posedge csr_req);
+        request_time = $realtime;
+        start = csr_edges;
+        @(posedge csr_ack);
+        acknowledge_edges = int'(csr_edges - start);
+    endtask
+
+    // A write that the port takes while the core runs waits for its own transfer: the port's two edges, the
+    // core's 31 clk cycles and the acknowledge synchronizer, so csr_ack cannot rise before the 8th edge.
+    // The port sees the core run from at most 50 ns after rst_n rises.
+    task automatic check_second_write(string name, logic [31:0] value, real release_time);
+        int acknowledge_edges;
+        real request_time;
+        int gid;
+        logic [31:0] used;
+        longint start;
+        timed_bound_write(value, acknowledge_edges, request_time);
+        if (request_time > release_time + 50.0 && acknowledge_edges < 8) begin
+            fail("bound_use", $sformatf("%s: BOUND %08h acknowledged at the %0d csr_clk edge after its request, before its transfer can complete",
+                                        name, value, acknowledge_edges));
+        end
+        if (request_time <= release_time + 50.0) bound_ack_at_once++;
+
+        // the first tile accepted after the acknowledge
+        gid = tiles_accepted;
+        push_job(smooth_source(value, 30.0, 0.3, 60), 0, 256, 1);
+        start = edges;
+        while (tiles_accepted <= gid || (tile_records[gid] == 0 && tile_state[gid] == WHOLE) || tile_state[gid] == FILLING) begin
+            @(negedge clk);
+            if (edges - start > 3000) break;
+        end
+        if (gid >= tiles_accepted || tile_records[gid] == 0) begin
+            fail("bound_use", $sformatf("%s: no record of the tile after BOUND %08h", name, value));
+            return;
+        end
+        used = tile_payload[slot_of(gid)][0][63:32];
+        if (used != value) fail("bound_use", $sformatf("%s: the first tile after the acknowledge of BOUND %08h uses %08h", name, value, used));
+        bound_ack_trials++;
+    endtask
+
+    int bound_ack_trials = 0;
+    int bound_ack_at_once = 0;
+    real core_release_time = 0.0;
+
+    always @(posedge rst_n) core_release_time = $realtime;
+
+    task automatic test_bound_ack();
+        logic [31:0] values [6];
+        logic [31:0] first;
+        logic [31:0] second;
+        real release_time;
+        int trial;
+        values = '{32'h3FFFFFFF, 32'h4190AA54, 32'h3A83126F, 32'h40600000, 32'h3EBD70A4, 32'h447A0000};
+        trial = 0;
+
+        // The first write is requested at the 3rd to 7th csr_clk falling edge after rst_n falls, across the end of
+        // the reset as the port sees it, and the second 0 to 5 cycles after the first handshake ends, across the
+        // reload. The reset starts at a different clk cycle of csr_clk in each trial.
+        for (int request_edge = 3; request_edge <= 7; request_edge++) begin
+            for (int delay = 0; delay <= 5; delay++) begin
+                first = values[(2 * trial) % 6];
+                second = values[(2 * trial + 1) % 6];
+                wait_source_idle();
+                @(negedge csr_clk);
+                repeat (trial % 8) @(negedge clk);
+                fork
+                    core_reset_pulse(40.0);
+                join_none
+                wait (!rst_n);
+                repeat (request_edge - 1) @(negedge csr_clk);
+                wait (side_done);
+                side_done = 0;
+                fork
+                    begin
+                        csr_write_register(4'h1, first);
+                        side_done = 1;
+                    end
+                join_none
+                wait (rst_n);
+                release_time = core_release_time;
+                wait (side_done);
+                repeat (delay) @(negedge csr_clk);
+                check_second_write($sformatf("write at edge %0d of the reset, second after %0d cycles", request_edge, delay),
+                                   second, release_time);
+                trial++;
+            end
+        end
+
+        // The first write is cut by a core reset 2 or 4 cycles after its request, and the second follows 0 to 18
+        // clk cycles after in_ready rises.
+        for (int cut = 2; cut <= 4; cut += 2) begin
+            for (int delay = 0; delay <= 18; delay += 2) begin
+                first = values[(2 * trial) % 6];
+                second = values[(2 * trial + 1) % 6];
+                wait_source_idle();
+                repeat (trial % 8) @(negedge clk);
+                wait (side_done);
+                side_done = 0;
+                fork
+                    begin
+                        csr_write_register(4'h1, first);
+                        side_done = 1;
+                    end
+                join_none
+                @(posedge csr_req);
+                repeat (cut) @(negedge csr_clk);
+                core_reset_pulse(40.0);
+                release_time = core_release_time;
+                wait (side_done);
+                if (bound_committed != first) fail("core_reset", $sformatf("BOUND %08h cut by a core reset was not acknowledged", first));
+                wait (in_ready);
+                repeat (delay) @(negedge clk);
+                check_second_write($sformatf("write cut after %0d cycles, second %0d clk cycles after in_ready", cut, delay),
+                                   second, release_time);
+                trial++;
+            end
+        end
+        $display("bound_ack: %0d trials, %0d second writes taken while the port could see the core in reset", bound_ack_trials,
+                 bound_ack_at_once);
+        wait_all_done(6000);
+        open_group("bound_use");
+        open_group("core_reset");
+    endtask
+
     task automatic test_csr_reset();
         logic [31:0] value;
         logic [31:0] values [4];
@@ -1738,6 +1875,7 @@ module cluster_tb;
             "csr": test_csr();
             "core_reset": test_core_reset();
             "csr_reset": test_csr_reset();
+            "bound_ack": test_bound_ack();
             "both_resets": test_both_resets();
             "framing": test_framing();
             "backpressure": test_backpressure();

@@ -125,8 +125,11 @@ module csr_port #(
                         end
                     end
                 end
+                // A write is acknowledged by the first transfer that the crossing starts after it sees
+                // load. A loaded pulse in the cycle that load is high was raised before the crossing saw
+                // this write, by a transfer that carries an older value, and is not taken.
                 BOUND_WAIT: begin
-                    if (loaded || core_in_reset) begin
+                    if ((loaded && !load) || core_in_reset) begin
                         acknowledge_q <= 1'b1;
                         state <= ACKNOWLEDGED;
                     end
