@@ -268,8 +268,8 @@ Resets
 asynchronous at the pin, and both edges of each pass a two-flip-flop synchronizer. Every other flip-flop resets
 synchronously, so both clocks must run while a reset is held.
 
-Each reset must be held low for at least 40 ns, alone or together with the other. This is 4 ``csr_clk`` cycles and
-32 ``clk`` cycles at the specified frequencies.
+Each reset must be held low for at least 40 ns, and at least 4 ``csr_clk`` cycles and 32 ``clk`` cycles, alone or
+together with the other.
 
 .. list-table::
    :header-rows: 1
@@ -280,13 +280,13 @@ Each reset must be held low for at least 40 ns, alone or together with the other
    * - ``rst_n`` alone
      - Clears the core. ``in_ready`` is low from the 2nd ``clk`` edge after ``rst_n`` falls and ``out_valid`` from
        the 3rd. Tiles in flight are dropped. The CSR values are kept, and the core reloads the bound from them after
-       the reset. ``in_ready`` rises 36 edges after ``rst_n`` rises.
+       the reset. ``in_ready`` rises 51 to 62 edges after ``rst_n`` rises, depending on the phase of ``csr_clk``.
    * - ``csr_rst_n`` alone
      - Restores the register defaults (BOUND 1.0, STATUS 0, TILES 0) and then reloads the core with the default
        bound. ``csr_ack`` is low from the 2nd ``csr_clk`` edge after ``csr_rst_n`` falls. The core keeps running.
    * - both
-     - Both of the above, with one reload after both have ended. At power-up ``in_ready`` rises 57 edges after
-       ``rst_n`` rises.
+     - Both of the above, with one reload after both have ended. When both are released together, ``in_ready``
+       rises as after ``rst_n`` alone.
 
 The behavior of every port during and after each reset is given in *Dieppe-ICE interface*, section Resets.
 

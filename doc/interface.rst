@@ -190,10 +190,12 @@ x = 8 (k mod 2) + i, y = (k / 2) mod 16 and z = k / 32 (integer division).
   some engine's ``fill_free`` rises;
 * low from the 2nd ``clk`` edge after ``rst_n`` falls, since it is the AND of its register and the inverted
   synchronized reset;
-* after a reset, low until 2 edges after the core's parameter set becomes valid. This is 36 edges after ``rst_n``
-  rises for a core reset alone and 57 edges at power-up.
+* after a reset, low until 2 edges after the core's parameter set becomes valid. For a core reset alone, or both
+  resets released together, this is 51 to 62 edges after ``rst_n`` rises. The count depends on the phase of
+  ``csr_clk``, because the register port starts the reload.
 
-``in_valid`` may fall between beats of a tile, and the tile resumes with the next beat that transfers.
+``in_valid`` may fall, and ``in_first`` and ``in_data`` may change, before a beat transfers. Only beats that transfer
+count, and a tile whose ``in_valid`` falls between beats resumes with the next beat that transfers.
 
 Framing
 -------
@@ -290,7 +292,7 @@ Every access is a four-phase handshake on ``csr_clk``. The port samples its inpu
 #. The host raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable, and holds them until
    ``csr_ack`` is high.
 #. The port raises ``csr_ack`` when the access is complete. After a read, ``csr_rdata`` holds the read value from
-   the acknowledge until the next access. After a write it reads zero.
+   the acknowledge until the next access. After a write or a CSR reset it reads zero.
 #. The host lowers ``csr_req``.
 #. The port lowers ``csr_ack`` at the 2nd edge after ``csr_req`` falls. The host raises ``csr_req`` again only
    after ``csr_ack`` is low.
@@ -372,13 +374,14 @@ does not fall during the reload after a CSR reset. The core starts the divider w
 and the synchronized request is high. It raises the acknowledge and replaces its parameter set only if the request
 has stayed high for the whole division. Otherwise it drops the result and starts again on the next high request.
 
-Tiles whose first beat is accepted after a BOUND write's acknowledge use the new bound. A tile whose first beat is
-accepted after the core's update and before the acknowledge may use either bound.
+Tiles whose first beat is accepted at a ``clk`` edge after a BOUND write's ``csr_ack`` rises use the new bound. A
+tile whose first beat is accepted after the core's update and before the acknowledge may use either bound.
 
 Saturation and framing events and the count of finished tiles cross from ``clk`` to ``csr_clk`` by four-phase
 handshakes that carry a held value. Events and counts that arrive during a handshake join the next one, and the count
-carried by one handshake saturates at 16 bits. An event or a tile's last record leaving the output port shows in
-STATUS and TILES within 200 ns, and TILES never counts a tile before its last beat has transferred.
+carried by one handshake saturates at 16 bits. An event shows in STATUS, and a tile in TILES, within 200 ns from the
+``clk`` edge at which the beat that causes the event transfers at the input, or at which the tile's last beat
+transfers at the output. TILES never counts a tile before its last beat has transferred.
 
 Engine ports
 ============
@@ -514,7 +517,9 @@ The merger issues the next grant once the current header has arrived and the cur
 the unpaused slots of the last four cycles. Records of at least 4 payload words then leave back to back, a record of
 L < 4 payload words leaves a gap of 4 - L cycles, and a second grant to the same engine leaves 4. The merger raises
 the pause when its buffer count, plus the word arriving, plus the unpaused slots of the last four cycles reaches 8.
-Up to 4 words arrive after the pause rises, and the buffer holds 8.
+Up to 4 words arrive after the pause rises, and the buffer holds 8. The gaps above are those at the merger input.
+While the buffer still holds words after ``out_ready`` has been low, the output shortens each gap by up to that many
+cycles.
 
 Counted from the edge r at which an engine's ``result_request`` register rises, with the merger idle:
 
@@ -549,8 +554,8 @@ Resets
 ======
 
 Both resets are asynchronous at the port, and both of their edges are synchronized by two flip-flops in the domain
-they reset. Every other flip-flop resets synchronously. Each reset must be held low for at least 40 ns, alone or
-together with the other.
+they reset. Every other flip-flop resets synchronously. Each reset must be held low for at least 40 ns, and at least
+4 ``csr_clk`` cycles and 32 ``clk`` cycles, alone or together with the other.
 
 .. list-table::
    :header-rows: 1
@@ -560,21 +565,23 @@ together with the other.
      - Effect
    * - ``rst_n``
      - Clears the core: the input port, converter, dealer, shadow parameter set, stations and merger from the 2nd
-       ``clk`` edge after ``rst_n`` falls, ``out_valid`` from the 3rd. The engines enter and leave reset 2 edges
-       after the cluster logic (station register and engine pin register), all on the same edge. Tiles in flight
-       and their records are dropped. The tile count restarts at 0, and beats are discarded until one with
-       ``in_first``. Every CSR value is kept. The core has no valid parameter set until the reload after the reset.
+       ``clk`` edge after ``rst_n`` falls. A waiting beat keeps ``out_valid``, ``out_data`` and ``out_first`` until
+       the 3rd edge. The engines enter and leave reset 2 edges after the cluster logic (station register and engine
+       pin register), all on the same edge. Tiles in flight and their records are dropped. The tile count restarts
+       at 0, and beats are discarded until one with ``in_first``. Every CSR value is kept. The core has no valid
+       parameter set until the reload after the reset.
    * - ``csr_rst_n``
      - Gates ``csr_ack`` low from the 2nd ``csr_clk`` edge after ``csr_rst_n`` falls and restores the register
        defaults (BOUND 1.0, STATUS 0, TILES 0), then reloads the core's shadow set with the default. Tiles whose
-       first beat is accepted before that reload completes use the old bound. The core keeps running.
+       first beat is accepted before the shadow set is updated use the old bound, and the update comes at most 8
+       ``csr_clk`` cycles after ``csr_rst_n`` rises. The core keeps running.
    * - both
      - Both of the above. One reload with the default bound runs after both have ended.
 
 Minimum length
 --------------
 
-The 40 ns are 4 ``csr_clk`` cycles and 32 ``clk`` cycles, and cover what each reset must clear:
+The 4 ``csr_clk`` cycles and 32 ``clk`` cycles cover what each reset must clear:
 
 * The ``clk`` synchronizer asserts its output at most 3 edges after ``rst_n`` falls and releases it at most 3 edges
   after ``rst_n`` rises, so the core is in reset for at least 29 cycles. The engines follow 2 edges later (station
@@ -598,9 +605,9 @@ Ports during and after a reset
      - During ``rst_n``
      - After ``rst_n``
    * - ``in_ready``
-     - low from the 2nd edge after ``rst_n`` falls. Beats taken at the edges before are dropped.
-     - high 2 edges after the reloaded parameter set becomes valid, 36 edges after ``rst_n`` rises (57 at power-up),
-       then as under Input stream. Beats are discarded until one with ``in_first``, without setting the framing bit.
+     - low from the 2nd edge after ``rst_n`` falls. Beats taken at the 1st and 2nd edges after ``rst_n`` falls are
+       dropped.
+     - as under Input stream. Beats are discarded until one with ``in_first``, without setting the framing bit.
    * - ``out_*``
      - ``out_valid`` low from the 3rd edge after ``rst_n`` falls, even on a beat not yet taken
      - records only of tiles accepted after the reset. The first beat carries a header and ``out_first``.
@@ -622,8 +629,9 @@ Ports during and after a reset
      - After ``csr_rst_n``
    * - ``csr_*``
      - ``csr_ack`` low, nothing is accepted
-     - accesses served from the first edge after the synchronized reset ends. An access whose ``csr_req`` is high at
-       that edge is carried out, even if it was already acknowledged before the reset.
+     - accesses are served from the 3rd ``csr_clk`` edge after ``csr_rst_n`` rises. An access whose ``csr_req`` is
+       high then is acknowledged at the 4th edge, and an accepted BOUND write as under Handshake. It is carried out
+       even if it was acknowledged before the reset.
    * - ``in_*``, ``out_*``
      - unaffected, tiles use the old bound
      - unaffected. Tiles whose first beat is accepted after the reload use 1.0.
@@ -632,7 +640,7 @@ Events and tiles near a CSR reset are counted as follows. After the reset, TILES
 record leaves more than 200 ns after ``csr_rst_n`` rises, and at most every tile whose last record leaves later than
 200 ns before ``csr_rst_n`` falls, so TILES and STATUS can include events from just before the reset. STATUS
 follows the same rule for its events. A core reset can lose events and tiles from the 200 ns before ``rst_n`` falls
-(about the last 100 ns as built), and never counts one twice.
+(about 100 ns as built) until ``rst_n`` rises, and never counts one twice.
 
 Where requests meet
 ===================
@@ -661,8 +669,8 @@ Where requests meet
    * - early grant while the output is paused
      - The granted engine waits out the current record's remaining words, counted in unpaused cycles.
    * - BOUND write and a tile start
-     - A tile whose first beat is accepted after the write's acknowledge uses the new bound. Between the core's
-       update and the acknowledge the order is free.
+     - A tile whose first beat is accepted at a ``clk`` edge after the write's ``csr_ack`` rises uses the new bound.
+       Between the core's update and the acknowledge the order is free.
    * - BOUND write during a reload
      - The write's transfer follows the reload, and the write is acknowledged when its own transfer completes.
    * - BOUND write during a core reset

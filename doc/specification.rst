@@ -176,7 +176,7 @@ Prediction
 
 Along the pass direction the neighbors of target t are a at t - 3h, b at t - h, c at t + h and d at t + 3h. A
 neighbor is present when its coordinate lies inside the tile (0 to 15 along x and y, 0 to 7 along z). b is always
-present. The prediction uses the reconstructed values, with sums held in at least 36 signed bits and ``>>>`` an
+present. The prediction uses the reconstructed values, with sums held in at least 37 signed bits and ``>>>`` an
 arithmetic shift right (rounding toward minus infinity).
 
 .. list-table::
@@ -268,9 +268,10 @@ Each column station multiplexes its two engines onto one 64-bit column link, sin
 The merger at the east end grants one engine at a time for one whole record, round-robin among the requesters. It
 knows each record's length from its header and issues the next grant once the current header has arrived and its
 remaining words fit the unpaused slots of the last four cycles. Records of at least 4 payload words therefore leave
-back to back. A record of L < 4 payload words leaves a gap of 4 - L cycles, and a second grant to the same engine
-leaves a gap of 4. Words go straight into their lane of the output register, the merger writes the engine index into
-the header, and every record starts in lane 0 of a new beat. When the output cannot take words the merger raises
+back to back. At the merger input a record of L < 4 payload words leaves a gap of 4 - L cycles, and a second grant to
+the same engine leaves a gap of 4. The output can shorten these gaps after a stall (*Dieppe-ICE interface*, section
+Result). Words go straight into their lane of the output register, the merger writes the engine index into the
+header, and every record starts in lane 0 of a new beat. When the output cannot take words the merger raises
 ``result_pause`` to all engines. Up to 4 words still arrive after the pause rises, and the merger's buffer of 8 words
 holds them. Records of different tiles interleave in any order, and the records of one tile leave in order.
 
