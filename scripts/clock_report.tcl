@@ -61,9 +61,9 @@ foreach pin_name [lrange $unreached 0 4] {
 }
 
 # REPORT
-# A sink that no clock reaches has no insertion delay to judge, so it fails the report. Insertion is
-# judged over every sink. Skew is judged over the flip-flops, because the SRAM pins lead them by 30 to
-# 50 ps by design, and the SRAM groups are listed on their own.
+# A sink that no clock reaches has no insertion delay to judge, so it fails the report. Insertion and
+# skew are judged over every clock pin of a clock, flip-flops and SRAM pins alike. The flip-flops and
+# the SRAM groups are also listed on their own.
 set verdict [expr {[llength $unreached] ? "FAIL" : "PASS"}]
 puts "Clock insertion and skew, corner [string toupper $corner], mode $mode (late arrivals, limits $insertion_limit ps and $skew_limit ps)"
 puts [format "%-8s %-30s %6s %9s %9s %9s" clock group sinks "max ps" "min ps" "skew ps"]
@@ -84,14 +84,14 @@ foreach clock_name $clock_names {
     set extent($group) [list $high $low]
     puts [format "%-8s %-30s %6d %9.1f %9.1f %9.1f" $clock_name $group [llength $values] $high $low [expr {$high - $low}]]
   }
-  lassign $extent(all) insertion_high
-  lassign $extent(all\ flip-flops) flop_high flop_low
-  if {$insertion_high > $insertion_limit || $flop_high - $flop_low > $skew_limit} {
+  lassign $extent(all) insertion_high insertion_low
+  set skew [expr {$insertion_high - $insertion_low}]
+  if {$insertion_high > $insertion_limit || $skew > $skew_limit} {
     set verdict FAIL
   }
   if {$clock_name eq "clk"} {
     set clock_insertion [format %.1f $insertion_high]
-    set clock_skew [format %.1f [expr {$flop_high - $flop_low}]]
+    set clock_skew [format %.1f $skew]
   }
   unset extent
 }
