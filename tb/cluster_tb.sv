@@ -1229,8 +1229,8 @@ module cluster_tb;
         open_group("throughput");
     endtask
 
-    // Returns once the write is acknowledged and leaves the rest of the handshake running.
-    task automatic write_until_acknowledged(logic [31:0] value);
+    // Starts a BOUND write beside the caller, after the one before has ended.
+    task automatic start_bound_write(logic [31:0] value);
         wait (side_done);
         side_done = 0;
         fork
@@ -1239,6 +1239,11 @@ module cluster_tb;
                 side_done = 1;
             end
         join_none
+    endtask
+
+    // Returns once the write is acknowledged and leaves the rest of the handshake running.
+    task automatic write_until_acknowledged(logic [31:0] value);
+        start_bound_write(value);
         wait (bound_committed == value && !bound_write_open);
     endtask
 
@@ -1437,14 +1442,7 @@ module cluster_tb;
     // request to the acknowledge and the time of the request.
     task automatic timed_bound_write(logic [31:0] value, output int acknowledge_edges, output real request_time);
         longint start;
-        wait (side_done);
-        side_done = 0;
-        fork
-            begin
-                csr_write_register(4'h1, value);
-                side_done = 1;
-            end
-        join_none
+        start_bound_write(value);
         @(posedge csr_req);
         request_time = $realtime;
         start = csr_edges;
@@ -1515,14 +1513,7 @@ module cluster_tb;
                 join_none
                 wait (!rst_n);
                 repeat (request_edge - 1) @(negedge csr_clk);
-                wait (side_done);
-                side_done = 0;
-                fork
-                    begin
-                        csr_write_register(4'h1, first);
-                        side_done = 1;
-                    end
-                join_none
+                start_bound_write(first);
                 wait (rst_n);
                 release_time = core_release_time;
                 wait (side_done);
@@ -1541,14 +1532,7 @@ module cluster_tb;
                 second = values[(2 * trial + 1) % 6];
                 wait_source_idle();
                 repeat (trial % 8) @(negedge clk);
-                wait (side_done);
-                side_done = 0;
-                fork
-                    begin
-                        csr_write_register(4'h1, first);
-                        side_done = 1;
-                    end
-                join_none
+                start_bound_write(first);
                 @(posedge csr_req);
                 repeat (cut) @(negedge csr_clk);
                 core_reset_pulse(40.0);
