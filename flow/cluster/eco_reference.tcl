@@ -22,6 +22,17 @@ eco_read_spef $::env(RESULTS_DIR)/5_4_eco_reference.spef
 set ::clock_tree_built 1
 source $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# SCAN INPUT MARGIN
+# The engine's views give each input a single setup value, taken without on-chip variation inside the
+# engine, so the top alone sees more margin on a scan input than flat timing does: on scan_in[10] into
+# engine n2 the view allowed the data 138.2 ps after the clock at the pin, and flat timing 115.6 ps
+# (c19, +7.1 ps alone and -6.8 ps flat at SS). The ECO's sessions time the scan inputs 25 ps inside
+# their budget of 625 ps; the sign-off constraints keep the budget.
+set scan_input_margin 25
+for {set chain 0} {$chain < 16} {incr chain} {
+  set_input_delay {*}$outside -max [expr {625 + $scan_input_margin}] [get_ports "scan_in\[$chain\]"]
+}
 write_sdc $::env(RESULTS_DIR)/5_4_eco_reference.sdc
 
 # The reference pins of the port budgets before and after; a file without any is no constraint set
