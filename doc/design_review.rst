@@ -49,8 +49,9 @@ still open.
        ``in_ready`` stays low until a valid set exists. A tile takes its set at its first beat and keeps it.
      - ``cluster_tb`` runs ``+test=core_reset``, ``+test=csr_reset`` and ``+test=both_resets`` (minimum length,
        mid-traffic, every cycle of a crossing, random start state, an access in the first cycle after the reset),
-       and ``+test=csr`` (BOUND written at every one of the 256 beat positions)
-     - passed (``core_reset``, ``csr``, ``csr_reset``, ``both_resets``). ``core_reset`` first failed, because a reload
+       ``+test=csr`` (BOUND written at every one of the 256 beat positions) and ``+test=bound_ack`` (a write after
+       the reload that follows a write acknowledged at once)
+     - passed (``core_reset``, ``csr``, ``csr_reset``, ``both_resets``, ``bound_ack``). ``core_reset`` first failed, because a reload
        started during the core reset carried the bound from before a write acknowledged in the reset.
    * - 4
      - A core reset at beat 100, with the source carrying on, made the cluster take beat 100 as beat 0 and split

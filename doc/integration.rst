@@ -4,27 +4,29 @@ Dieppe-ICE integration notes
 
 The Dieppe-ICE cluster is a hard block in ASAP7 at 800 MHz with eight compression engines on a west-east bus spine.
 The chip places four copies of it, and the four must present the same clock insertion and port budgets. Every
-figure names its run: release 1.1 (engine e17, cluster c18, commit 9867fc7) in the section below, release 1.0
-(engine e13, cluster c13, ``make signoff`` on commit f8c6bcd) where it was read again, and otherwise the first full
-pass (engine e11, cluster c11, commit 93622cb). The cluster is not signed off as a whole (the engine's
+figure names its run: the current layout (engine e18, cluster c20) in the section below and under Clocks, release
+1.0 (engine e13, cluster c13, ``make signoff`` on commit f8c6bcd) where it was read again, and otherwise the first
+full pass (engine e11, cluster c11, commit 93622cb). The cluster is not signed off as a whole (the engine's
 utilization and its own insertion budgets stay open).
 
-Release 1.1
-===========
+Current layout
+==============
 
-Release 1.1 (engine e17, cluster c18, ``make signoff`` of commit 9867fc7 from an empty build folder; run record
-*Release 1.1: make signoff of 9867fc7 from an empty build folder*) built the closure runs e16 and c17 again with the same figures, and its hand-off views (h05) are the
-current hand-off. The figures below that name release 1.0 or the first full pass were read on those runs; the
-closure changed what the chip sees as follows:
+The current layout is engine e18 and cluster c20 (run record *The BOUND acknowledge after a core reset, and the
+runs e18 and c19*): ``make signoff`` of e5b1199 after the register port's BOUND acknowledge changed, then the
+cluster's ECO stage and everything after it again with the scan inputs timed 25 ps inside their budget. The
+engine e18 equals e16 and e17. Its hand-off views (h06, ``make handoff`` on a8385e6) replace release 1.1's (h05),
+whose netlist has the register port before the change. Since release 1.0 the chip sees the following changes:
 
-* The cluster's ``clk`` insertion at SS is 559.7 ps (600.1 ps in release 1.0) and its skew 79.5 ps over the
-  flip-flops, 84.7 ps with the SRAM clock pins; at FF 385.7 ps and 60.3 ps. The top's registers lie from 497.8 to
-  555.5 ps at SS and the engines' flip-flops from 480.1 to 559.7 ps. The chip balances the four clusters to these.
+* The cluster's ``clk`` insertion at SS is 559.5 ps (600.1 ps in release 1.0) and its skew 86.2 ps over every clock
+  pin, flip-flops and SRAM pins alike; at FF 383.2 ps and 59.0 ps. The top's registers lie from 494.4 to 546.8 ps
+  at SS, the engines' flip-flops from 478.5 to 559.5 ps and the SRAM pins from 473.3 ps. The chip balances the four
+  clusters to these.
 * The trunk's nets along the spine carry double spacing on M6 and M7.
 * Every data input of the engine's views carries a 200 ps transition limit, which the top's repair holds; the
   cluster's own port budgets are unchanged.
-* The engine e16 is signed off (SIGNOFF PASS), and the cluster c17 with it, as are e17 and c18 in release 1.1, and
-  flat timing across both levels passes in both modes at SS and FF (setup +8.8 ps and hold +29.8 ps at SS in ``func``, hold +4.3 ps at FF). The
+* The engine e18 is signed off (SIGNOFF PASS), and the cluster c20 with it, and flat timing across both levels
+  passes in both modes at SS and FF (setup +20.4 ps and hold +33.6 ps at SS in ``func``, hold +4.3 ps at FF). The
   engine's utilization remains open (*Dieppe-ICE specification*, section Open items).
 
 Outline
@@ -183,28 +185,28 @@ Clocks
    * - period, mode ``shift``
      - 10 ns (100 MHz)
      - 10 ns (100 MHz)
-   * - insertion at SS, earliest to latest flip-flop
-     - 510.5 to 600.1 ps
-     - 157.9 to 211.8 ps
-   * - insertion at FF, earliest to latest flip-flop
-     - 344.9 to 423.8 ps
-     - 90.3 to 139.3 ps
+   * - insertion at SS, earliest to latest clock pin
+     - 473.3 to 559.5 ps
+     - 155.6 to 208.0 ps
+   * - insertion at FF, earliest to latest clock pin
+     - 324.1 to 383.2 ps
+     - 89.5 to 137.2 ps
    * - skew at SS and FF
-     - 89.6 ps and 78.9 ps
-     - 53.9 ps and 49.1 ps
+     - 86.2 ps and 59.0 ps
+     - 52.4 ps and 47.7 ps
 
-The insertion and skew figures are from flat timing of c13 with the e13 engines on extracted parasitics
-(``scripts/flat_timing.sh``). ``clk`` and ``csr_clk`` are asynchronous to each other.
+The insertion and skew figures are from flat timing of c20 with the e18 engines on extracted parasitics
+(``scripts/flat_timing.sh``), over every clock pin of each clock, flip-flops and SRAM pins alike. ``clk`` and ``csr_clk`` are asynchronous to each other.
 
 ``clk`` enters at the middle of the south edge. A trunk rises up the middle channel to the centre of the spine and
 forks there into a tree for the engines and a tree for the top's own registers. The four copies are the same
 layout, so they present the same insertion, and the chip has to balance only its own wiring to each ``clk`` pin.
 
-The specification limits the insertion from the ``clk`` pin to any flip-flop to 600 ps, and the other clusters are
-built to that figure. This cluster misses it by 0.1 ps: the latest flip-flop is reached at 600.1 ps at SS, inside
-engine N0, and the trunk takes 249.8 to 250.9 ps to the engine taps on global routes against its budget of 230 ps.
-The skew meets its limit of 100 ps. The SRAM clock pins inside each engine are clocked 33 to 39 ps ahead of the mean
-flip-flop on purpose and are left out of the figures above; with them the skew at SS is 93.5 ps.
+The specification limits the insertion from the ``clk`` pin to any flip-flop or SRAM clock pin to 600 ps, and the
+other clusters are built to that figure. This cluster meets it with 559.5 ps at SS, inside engine n0, and the
+trunk takes 228.5 to 229.2 ps to the engine taps on global routes against its budget of 230 ps. The SRAM clock pins
+inside each engine lead the mean flip-flop by 29.8 to 36.2 ps on purpose and lie inside the skew above, which meets
+its limit of 100 ps.
 
 Port budgets
 ============

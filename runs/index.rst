@@ -666,6 +666,37 @@ tree on, the figures are those named in the row. DRC is the detailed router's co
      - 0
      - 0 (sign-off DRC, 6,562 s, and LVS pass)
      - SIGNOFF PASS, 29 checks with e17; FLAT TIMING PASS, every figure as c17's; SHARES FAIL (utilization 55.39%)
+   * - e18
+     - ``make engine-final engine-abstract`` on 0e761d4 from an empty build folder, kept by ``make signoff`` of
+       e5b1199 (records/bound-acknowledge.rst)
+     - GDS, sign-off
+     - +49.0 (sign-off)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 (sign-off routing, DRC and LVS pass)
+     - SIGNOFF PASS, 28 checks; every figure as e16's and e17's
+   * - c19
+     - ``make signoff`` of e5b1199 on the views of e18: the register port's BOUND acknowledge changed, from
+       synthesis (records/bound-acknowledge.rst)
+     - GDS, sign-off
+     - +7.1 (sign-off)
+     - 0
+     - +4.1 (FF, sign-off)
+     - 0
+     - 0 (sign-off DRC, 2,988 s, and LVS pass)
+     - SIGNOFF PASS, 29 checks with e18; FLAT TIMING FAIL, setup -6.8 ps at SS on scan_in[10]; SHARES FAIL
+       (utilization 55.39%)
+   * - c20
+     - c19 through detailed routing, then the ECO stage with the scan inputs 25 ps inside their budget (a8385e6),
+       final and GDS (records/bound-acknowledge.rst)
+     - GDS, sign-off
+     - +33.8 (sign-off)
+     - 0
+     - +4.1 (FF, sign-off)
+     - 0
+     - 0 (sign-off DRC, 3,163 s, and LVS pass)
+     - SIGNOFF PASS, 29 checks with e18; FLAT TIMING PASS, SS +20.4/+33.6 ps; SHARES FAIL (utilization 55.39%)
 
 Records:
 
@@ -698,3 +729,5 @@ Records:
 - `records/closure-seventh.rst`: the trunk's spacing, the top's balance target and the ECO's reference and worst
   slack (ctrial4, e16, c16, c17)
 - `records/release-1.1.rst`: release 1.1, ``make signoff`` of 9867fc7 from an empty build folder (e17, c18), with its hand-off views (h05)
+- `records/bound-acknowledge.rst`: the register port's BOUND acknowledge after a core reset, ``make signoff`` of
+  the change (e18, c19), the scan-input margin of the cluster's ECO (c20) and skew over every clock pin

@@ -1,19 +1,19 @@
 name,figure,value
 cluster,bench_output_limited_samples_per_cycle,4.151
 cluster,bench_samples_per_cycle,7.568
-cluster,cell_area_um2,4031.02
+cluster,cell_area_um2,4037.7
 cluster,core_area_um2,236859
 cluster,die_area_um2,239090
 cluster,excepted_endpoints,300
 cluster,exceptions,18
-cluster,hold_slack_ns,0.003488
+cluster,hold_slack_ns,0.004079
 cluster,max_delays_ns,1.25
 cluster,period_ns,1.25
-cluster,power_mw,417.762
-cluster,setup_slack_ns,0.00617
-cluster,synth_cells,23641
+cluster,power_mw,417.828
+cluster,setup_slack_ns,0.033824
+cluster,synth_cells,23605
 cluster,timed_endpoints,23666
-cluster,wire_length_um,535587
+cluster,wire_length_um,536163
 engine,bench_tile_cycles,2164
 engine,cell_area_um2,7903.25
 engine,core_area_um2,22564
