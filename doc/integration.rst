@@ -13,7 +13,7 @@ Current layout
 ==============
 
 The current layout is engine e18 and cluster c20 (run record *The BOUND acknowledge after a core reset, and the
-runs e18 and c19*): ``make signoff`` of e5b1199 after the register port's BOUND acknowledge changed, then the
+runs e18, c19 and c20*): ``make signoff`` of e5b1199 after the register port's BOUND acknowledge changed, then the
 cluster's ECO stage and everything after it again with the scan inputs timed 25 ps inside their budget. The
 engine e18 equals e16 and e17. Its hand-off views (h06, ``make handoff`` on a8385e6) replace release 1.1's (h05),
 whose netlist has the register port before the change. Since release 1.0 the chip sees the following changes:

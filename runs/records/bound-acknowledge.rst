@@ -1,11 +1,12 @@
-==========================================================================
-The BOUND acknowledge after a core reset, and the runs e18 and c19
-==========================================================================
+===============================================================================
+The BOUND acknowledge after a core reset, and the runs e18, c19 and c20
+===============================================================================
 
 After release 1.1 a BOUND write could be acknowledged before its own transfer to the core, and the next tile then
 used the previous bound. We changed the register port (f3c2319), added a bench run that fails on the previous
 RTL, and built both levels again with ``make signoff`` (engine e18, cluster c19). Flat timing now judges the clock
-skew over every clock pin (d6a9b79), and c19 is the first layout read that way.
+skew over every clock pin (d6a9b79), and c19 is the first layout read that way. c19 missed flat setup on a scan
+input, and c20 is c19 with its ECO stage run again on a scan-input margin.
 
 Cause
 =====
